@@ -1,0 +1,156 @@
+Lepus-LAP Design Review
+=======================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by reading concrete cases through it: ordinary operation, limits
+and mode changes, and budgets. A second reading of the plan added cases 15
+to 17, and our own reading during the specification added case 18. Each
+row gives the failing case, its severity, the change to the plan and the
+test or run that covers it. Bench runs are named by their plusargs
+(``test=...``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Training rehashed the PC with the history of its own time, not the
+       one the load was looked up with, and trained an unrelated LHT row.
+     - serious
+     - The in-flight record keeps the load's 16-bit context from E1, and
+       training rehashes with it.
+     - ``test=training``: a load trained after several branches trains the
+       row it was looked up in.
+   * - 2
+     - APT confidence was judged by the AGU match, which exists only for
+       loads that already probed, so an entry at confidence 0 never rose.
+     - serious
+     - Training judges the prediction itself. The plan kept a 16-bit fold
+       of the predicted address for this. We read the APT entry in a
+       read-modify-write instead (case 18), so training compares the full
+       stored address.
+     - ``test=training``: a repeating address pattern becomes confident and
+       probes within the stated number of occurrences.
+   * - 3
+     - A probe queue delayed candidates past cycle 7, after the load's AGU
+       check.
+     - serious
+     - No probe queue. A candidate not granted at E7, or meeting a low
+       ready, is dropped and counted.
+     - ``test=conflict``: three and four candidates per cycle, ready low for
+       one cycle.
+   * - 4
+     - One value-buffer bank could get two writes in a cycle, and a
+       response could not find its bank. A lost write left a row valid over
+       another load's data.
+     - serious
+     - At most one probe per pipe per cycle, a fixed L1D latency of 4
+       cycles, LQ index bit 6 kept per row, the response registered before
+       its lookup. The plan kept the port in the in-flight record. We keep
+       the pipe and LQ index of each accepted probe in a 4-cycle delay line
+       beside its probe port instead, which removes a 128-entry read from a
+       critical path.
+     - ``test=conflict``: back-to-back probes and responses for one pipe,
+       responses for LQ indices 64 apart.
+   * - 5
+     - Group clock gates opened one cycle after the first transfer after
+       idle needed its clock, so the first AGU check compared stale state.
+     - serious
+     - Each group's enable includes the same-cycle port valid, and a hit
+       needs the row's valid flop.
+     - ``test=idle_start``: one allocation and one AGU check after at least
+       ten idle cycles.
+   * - 6
+     - An invalidate toggle flipped under a reset of one domain, and a walk
+       raced queued training.
+     - serious
+     - Level request and acknowledge, each reset clearing only its own
+       side, the core reset starting a walk, and the walk emptying queues,
+       records and lanes at its first edge.
+     - ``test=axi``, ``test=reset_core``, ``test=reset_axi``: each reset
+       alone before, during and after a walk, and a walk started with full
+       write queues.
+   * - 7
+     - LHT bandwidth did not close: four read-modify-write updates need
+       more bank cycles than four lookups leave.
+     - serious
+     - A training read shares a lookup's read of its row, updates to one
+       row merge in the queue, and a full queue wins over a lookup.
+     - ``test=training``: single-load loop; ``test=workload`` reports the
+       drop counters.
+   * - 8
+     - The sketched floorplan overran the outline once pin edges, channels
+       and halos were counted.
+     - serious
+     - Facing pairs around 10 um pin channels, side columns stacked two
+       high, value buffer in pairs stacked two high, 2 um halos, a core
+       rederived with hold buffers counted.
+     - Floorplan run with all 33 macros placed legally, and its picture.
+   * - 9
+     - Two loads with equal deltas shared an APT entry.
+     - minor
+     - The APT tag hashes the PC with the context.
+     - ``test=training``: two constant-address loads in one loop.
+   * - 10
+     - The APT hash at E4 used the live history, which could hold younger
+       branches.
+     - minor
+     - Each lane carries its own context from E1.
+     - ``test=training``: a branch in the cycle after an allocation.
+   * - 11
+     - A flush did not kill loads already in the lanes.
+     - minor
+     - Every lane stage compares its LQ index with the flushed range.
+     - ``test=flush``: a flush in each cycle E1 to E7 of a flushed load.
+   * - 12
+     - A flush whose first index equals the allocation tail was ambiguous.
+     - minor
+     - The LQ holds at most 127 loads, so that flush kills nothing.
+     - ``test=flush``: a flush of zero loads.
+   * - 13
+     - The AGU budget was stated as 503 ps.
+     - minor
+     - About 420 ps to the read address once uncertainty and the derated
+       setup are taken off, and each bank placed above its pipe's pins.
+     - Placed timing of the AGU path.
+   * - 14
+     - Every macro input needs about 63 ps of hold at FF, which the cell
+       estimate left out.
+     - minor
+     - Write masks tied high, hold buffers counted in the outline.
+     - Hold at FF after the clock tree.
+   * - 15
+     - A store that commits between the probe and the AGU check leaves the
+       old word in the value buffer, and it is forwarded.
+     - serious
+     - The forwarded word is a prediction: the load/store unit tracks
+       accepted probes and ignores a hit whose line was written after the
+       probe, as the Lepus-LAP Interface states.
+     - ``test=store_window``: the bench's load/store model rejects the
+       stale hit.
+   * - 16
+     - Root clock gates opened only by traffic stayed closed through reset
+       and an idle invalidate, so tables were not cleared.
+     - serious
+     - Every group's enable includes the synchronized reset and the walk.
+     - ``test=idle_start``: reset and invalidate with every port idle.
+   * - 17
+     - In a single-load loop a lookup wins the LHT bank every cycle, so the
+       merged update never writes.
+     - serious
+     - Each queue entry has an age, and at 8 cycles its read or write wins
+       the bank and that cycle's lookups are dropped.
+     - ``test=training``: single-load loop at one iteration a cycle becomes
+       confident.
+   * - 18
+     - The late replacement rule needs the stored tag, address and
+       confidence of the APT entry, which a plain write does not have.
+     - serious
+     - The APT update is a read-modify-write through the same queue as the
+       LHT, with the rule in ``lap_apt_update`` beside each bank.
+     - ``test=training`` and ``test=workload``, and the late change itself.
