@@ -1,0 +1,24 @@
+// One-read one-write 64x64 register-file wrapper with whole-word writes.
+module lap_sram_64x64_1r1w (
+  input  wire        clk,
+  input  wire        read_enable,
+  input  wire [5:0]  read_address,
+  output wire [63:0] read_data,
+  input  wire        write_enable,
+  input  wire [5:0]  write_address,
+  input  wire [63:0] write_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .rclk(clk),
+    .wclk(clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(read_data),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}})
+  );
+
+endmodule
