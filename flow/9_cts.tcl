@@ -1,0 +1,307 @@
+set input 8_detail_place
+set corners {SS FF}
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Late rising clock arrival at a pin, at the slow corner.
+proc latency {pin} {
+    get_property $pin arrival_max_rise
+}
+
+proc register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [latency $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Puts a chain of delay buffers between a net's driver and its loads, in place of any chain that
+# an earlier call put there. The loads move to a net of their own behind the chain.
+proc delay_net {net stages} {
+    global block delay_chains clock_delay_buffer
+    set name [$net getName]
+    if {[dict exists $delay_chains $name]} {
+        lassign [dict get $delay_chains $name] buffers tail
+        foreach iterm [$tail getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        foreach buffer $buffers {
+            set between [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $between
+        }
+        dict unset delay_chains $name
+    }
+    if {$stages < 1} return
+
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set anchor [[lindex $loads 0] getInst]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set anchor [$iterm getInst]
+        }
+    }
+    lassign [$anchor getLocation] x y
+    set master [[ord::get_db] findMaster $clock_delay_buffer]
+    set buffers {}
+    set from $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $master "${name}_delay_$stage"]
+        set to [odb::dbNet_create $block "${name}_delay_$stage"]
+        $to setSigType CLOCK
+        [$buffer findITerm A] connect $from
+        [$buffer findITerm Y] connect $to
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set from $to
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $from
+    }
+    dict set delay_chains $name [list $buffers $from]
+}
+set delay_chains {}
+
+# MACRO CLOCK BUFFERS
+# The tree builder would give the macros a tree of their own, clocked well ahead of the
+# registers. Each macro's clock pins get a buffer of their own beside them instead, which the
+# builder takes for a sink with the buffer's delay behind it and balances with the registers.
+set macro_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins [lmap iterm [$inst getITerms] { expr {[$iterm isClocked] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
+    set clock [[lindex $pins 0] getNet]
+    set name "[string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer
+}
+puts "macro clock buffers: [llength $macro_buffers]"
+
+# ROOT CLOCK GATES
+# The lap_clock_gate instances go to the middle of the registers, where the trunk from the
+# clock port ends, and stay there while the tree is built.
+set x_sum 0.0
+set y_sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + [$box xCenter]}]
+    set y_sum [expr {$y_sum + [$box yCenter]}]
+    incr count
+}
+set root_x [expr {round($x_sum / $count)}]
+set root_y [expr {round($y_sum / $count)}]
+puts [format "clock root: %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {(^|\.)u_\w*gate\.u_icg$} [string map {\\ {}} [$inst getName]]]} {
+        lappend root_gates $inst
+    }
+}
+set gate_width [[[lindex $root_gates 0] getMaster] getWidth]
+set row_height [[[lindex $root_gates 0] getMaster] getHeight]
+foreach gate $root_gates index [lsearch -all $root_gates *] {
+    $gate setLocation [expr {$root_x + ($index % 4 - 2) * 2 * $gate_width}] [expr {$root_y + ($index / 4 - 1) * $row_height}]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+foreach gate $root_gates {
+    $gate setPlacementStatus FIRM
+}
+foreach buffer $macro_buffers {
+    set_dont_touch [get_cells [$buffer getName]]
+}
+puts "root clock gates: [llength $root_gates]"
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# GATES TO THE ROOT
+# The builder balances a gated branch by hanging its gate lower in the tree, so a gate whose
+# registers are few or near ends up far below the root. Each gate moves up to the net that feeds
+# the earliest one, and delay buffers behind it keep its branch clocked as before. Tree buffers
+# left without loads go.
+set gate_pins [lmap gate $root_gates { get_pins -of_objects [get_cells [string map {\\ {}} [$gate getName]]] -filter "name == CLK" }]
+set gate_times [lmap pin $gate_pins { latency $pin }]
+puts [format "root gates clocked at %.1f to %.1f ps by the tree" [tcl::mathfunc::min {*}$gate_times] [tcl::mathfunc::max {*}$gate_times]]
+set first [lindex $root_gates [lindex [lsort -real -indices $gate_times] 0]]
+set trunk [[$first findITerm CLK] getNet]
+
+proc load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+set branch_times {}
+foreach gate $root_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    dict set branch_times [$net getName] [mean_latency [load_pins $net]]
+}
+
+set removed 0
+foreach gate $root_gates {
+    set net [[$gate findITerm CLK] getNet]
+    if {$net eq $trunk} continue
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $trunk
+    while {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+        set up [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $up
+    }
+}
+puts "tree buffers removed above the root gates: $removed"
+
+set stages {}
+set stage_delay $clock_delay_stage
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set early {}
+    foreach gate $root_gates {
+        set net [[$gate findITerm GCLK] getNet]
+        set name [$net getName]
+        set tail [expr {[dict exists $delay_chains $name] ? [lindex [dict get $delay_chains $name] 1] : $net}]
+        dict set early $name [expr {[dict get $branch_times $name] - [mean_latency [load_pins $tail]]}]
+    }
+    set shift [dict get $early [[[$first findITerm GCLK] getNet] getName]]
+    set worst 0.0
+    dict for {name time} $early {
+        set time [expr {$time - $shift}]
+        set worst [expr {max($worst, abs($time))}]
+        set count [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}]
+        dict set stages $name [expr {max(0, $count + round($time / $stage_delay))}]
+    }
+    puts [format "round %d: root gate branches within %.1f ps of their timing in the tree" $round $worst]
+    if {$worst <= $clock_balance_tolerance / 2.0 || $round == $clock_balance_rounds} break
+    dict for {name count} $stages {
+        delay_net [$block findNet $name] $count
+    }
+    detailed_placement
+}
+dict for {name chain} $delay_chains {
+    foreach buffer [lindex $chain 0] {
+        set_dont_touch [get_cells [$buffer getName]]
+    }
+}
+foreach gate $root_gates {
+    $gate setPlacementStatus PLACED
+}
+
+# AXI CLOCK
+# axi_clk enters on a port of its own with its edges aligned to clk at the pins, and its small
+# tree would clock the crossing registers far ahead of the core side. A chain behind the port
+# brings its registers to the mean arrival of the clk registers.
+estimate_parasitics -placement
+set core_registers [register_pins clk]
+set axi_registers [register_pins axi_clk]
+set axi_net [[$block findBTerm axi_clk] getNet]
+set axi_stages 0
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    set gap [expr {[mean_latency $core_registers] - [mean_latency $axi_registers]}]
+    puts [format "round %d: axi_clk registers %.1f ps ahead of clk with %d delay buffers" $round $gap $axi_stages]
+    if {abs($gap) <= $clock_balance_tolerance / 2.0 || $round == $clock_balance_rounds} break
+    if {$axi_stages > 0} {
+        set stage_delay [expr {max(1.0, ($first_gap - $gap) / $axi_stages)}]
+    } else {
+        set first_gap $gap
+    }
+    set axi_stages [expr {max(0, round($first_gap / $stage_delay))}]
+    delay_net $axi_net $axi_stages
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {$axi_stages > 0} {
+    foreach buffer [lindex [dict get $delay_chains [$axi_net getName]] 0] {
+        set_dont_touch [get_cells [$buffer getName]]
+    }
+}
+
+# PORT DELAYS FROM THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup at SS and hold at FF in one pass, with a hold margin for extraction.
+repair_timing -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# FIGURES
+estimate_parasitics -placement
+foreach corner $corners {
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+}
+set core_mean [mean_latency $core_registers]
+set core_times [lmap pin $core_registers { latency $pin }]
+set gate_times [lmap pin $gate_pins { latency $pin }]
+set macro_times {}
+foreach buffer $macro_buffers {
+    foreach pin [load_pins [[$buffer findITerm Y] getNet]] {
+        lappend macro_times [latency $pin]
+    }
+}
+set slew 0.0
+foreach pin [concat $core_registers $axi_registers [concat {*}[lmap buffer $macro_buffers { load_pins [[$buffer findITerm Y] getNet] }]]] {
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+puts [format "clk registers at SS: %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$core_times] [tcl::mathfunc::max {*}$core_times] $core_mean]
+puts [format "axi_clk registers at SS: mean %.1f ps" [mean_latency $axi_registers]]
+puts [format "root clock gates at SS: %.1f to %.1f ps" [tcl::mathfunc::min {*}$gate_times] [tcl::mathfunc::max {*}$gate_times]]
+puts [format "macro clock pins at SS: %.1f to %.1f ps from the register mean" \
+    [expr {[tcl::mathfunc::min {*}$macro_times] - $core_mean}] [expr {[tcl::mathfunc::max {*}$macro_times] - $core_mean}]]
+puts [format "register and macro clock slew at SS: %.1f ps at most" $slew]
+puts [format "setup at SS: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]
+puts [format "hold at FF: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
+
+write_db $flow_dir/9_cts.odb
+write_def $flow_dir/9_cts.def

@@ -1,0 +1,41 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set site asap7sc7p5t
+
+# FLOORPLAN
+set core_utilization 0.62
+set core_aspect 1.6                  ;# width over height
+set core_margin 2.16                 ;# 40 sites and 8 rows
+
+# MACROS
+set macro_halo 2.0
+set pin_channel 10.0
+set group_gap 4.0                    ;# least space between macro groups: two halos
+
+# PINS
+set pin_layers_horizontal {M4 M6}    ;# west and east edges
+set pin_layers_vertical {M5 M7}      ;# north and south edges
+
+# TAPS AND GRID
+set tap_distance 25
+set bump_pitch 50.0
+
+# PLACEMENT
+set place_density 0.65
+
+# SCAN
+set scan_chains 16                   ;# one for axi_clk, the rest balanced over clk
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30                ;# ps
+set clock_delay_stage 22             ;# ps, first guess for a delay buffer at SS
+set clock_balance_rounds 4
+set clock_balance_tolerance 12       ;# ps
+set hold_margin 15                   ;# ps
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7

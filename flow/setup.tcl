@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# LIBRARIES
+# Slow corner unless FLOW_CORNER names another (FF for hold). A stage that sets corners before
+# sourcing this file gets all of them, each with the macros' views, and the first for reports.
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+if {![info exists corners]} {
+    set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+set lib_dir $platform/lib/NLDM
+foreach corner $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            read_liberty {*}$scene $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+        }
+        read_liberty {*}$scene $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    }
+    read_liberty {*}$scene $lib_dir/fakeram_256x64.lib
+    read_liberty {*}$scene $lib_dir/fakeregfile_64x64.lib
+}
+set corner [lindex $corners 0]
+
+# DESIGN
+if {$input eq "netlist"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $platform/lef/fakeregfile_64x64.lef
+    read_verilog $::env(NETLIST)
+    link_design lepus_lap
+} else {
+    read_db $flow_dir/$input.odb
+}
+read_sdc $::env(SDC)
+
+# WIRES
+source $platform/setRC.tcl
+# The platform prices clock wires at 51 ohm/um; the tree runs on M5, at 19.
+set_wire_rc -clock -layer M5
+if {$input ne "netlist"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# CELLS
+# Every flop is a scan flop from the swap on, and repair may size those only. No latches,
+# no weak cells, and one size of clock gate, as in synthesis.
+set_dont_use {
+    DFF* DHLx* DLLx*
+    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+    *x1p*_ASAP7* *xp*_ASAP7*
+}
