@@ -3,7 +3,8 @@
 .SECONDEXPANSION:
 
 EQUIVALENCE_DIR ?= $(BUILD)/equivalence
-EQUIVALENCE_NETLIST = $(EQUIVALENCE_DIR)/lepus_lap.v
+EQUIVALENCE_STAGE ?= $(lastword $(FLOW_STAGES))
+EQUIVALENCE_NETLIST = $(EQUIVALENCE_DIR)/$(EQUIVALENCE_STAGE).v
 EQUIVALENCE_CANDIDATE ?= $(EQUIVALENCE_NETLIST)
 EQUIVALENCE_RUN = $(EQUIVALENCE_DIR)/run
 EQUIVALENCE_JOB = tools/equivalence.yaml
@@ -19,17 +20,18 @@ EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT, \
 REFERENCE_LIBS = $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
     $(EQUIVALENCE_LIB_DIR)/fakeram_256x64.lib $(EQUIVALENCE_LIB_DIR)/fakeregfile_64x64.lib
 
-# NETLIST OF THE LAST LAYOUT STAGE
-$(EQUIVALENCE_NETLIST): $$(FLOW_DIR)/$$(lastword $$(FLOW_STAGES)).odb flow/write_netlist.tcl
+# NETLIST OF A LAYOUT STAGE
+$(EQUIVALENCE_DIR)/%.v: $$(FLOW_DIR)/%.odb flow/write_netlist.tcl
 	@mkdir -p $(EQUIVALENCE_DIR) && echo "netlist of $(notdir $<)" \
-	    && { FLOW_DIR=$(FLOW_DIR) NETLIST_STAGE=$(basename $(notdir $<)) NETLIST_FILE=$@ \
-	         $(PLACE_AND_ROUTE) flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist.log 2>&1 \
-	         || { tail -20 $(EQUIVALENCE_DIR)/write_netlist.log; rm -f $@; exit 1; }; }
+	    && { FLOW_DIR=$(FLOW_DIR) NETLIST_STAGE=$* NETLIST_FILE=$@ \
+	         $(PLACE_AND_ROUTE) flow/write_netlist.tcl > $(EQUIVALENCE_DIR)/write_netlist_$*.log 2>&1 \
+	         || { tail -20 $(EQUIVALENCE_DIR)/write_netlist_$*.log; rm -f $@; exit 1; }; }
 
 # PROOF
 # Every run starts from an empty folder. eqcheck runs in its real path, since it refuses a path
 # through a symbolic link (build is one), and reads its inputs from the folder below.
-# The hints come from the synthesis run whose netlist layout took.
+# The hints come from the synthesis run whose netlist layout took. The reference stands only
+# if the RTL still holds what that run read (the flow's stamps), as the two are read apart.
 .PHONY: equivalence
 equivalence: $$(EQUIVALENCE_CANDIDATE) $$(NETLIST) $$(RTL_FILES) $(EQUIVALENCE_JOB) tools/remove_outputs.py
 	@rm -rf $(EQUIVALENCE_RUN) && mkdir -p $(EQUIVALENCE_RUN)/inputs/lib \
@@ -39,6 +41,8 @@ equivalence: $$(EQUIVALENCE_CANDIDATE) $$(NETLIST) $$(RTL_FILES) $(EQUIVALENCE_J
 	         --threads $(EQUIVALENCE_THREADS) -o $(EQUIVALENCE_RUN)/inputs/reference.v \
 	         --findings $(EQUIVALENCE_RUN)/reference_findings.txt $(RTL_FILES) > $(EQUIVALENCE_RUN)/reference.log 2>&1 \
 	         || { tail -20 $(EQUIVALENCE_RUN)/reference.log; exit 1; }; } \
+	    && { cat $(call stamps,$(RTL_FILES)) | sha256sum --check --quiet \
+	         || { echo "RTL changed after synthesis: run again"; exit 1; }; } \
 	    && python3 tools/remove_outputs.py $(EQUIVALENCE_CANDIDATE) $(EQUIVALENCE_RUN)/inputs/netlist.v \
 	         --top lepus_lap $(addprefix --port ,$(SCAN_OUTPUTS)) \
 	    && cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_RUN)/inputs/hints \
