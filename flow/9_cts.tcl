@@ -10,16 +10,6 @@ proc latency {pin} {
     get_property $pin arrival_max_rise
 }
 
-proc register_pins {clock} {
-    set pins {}
-    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
-        lappend pins $pin
-    }
-    return $pins
-}
-
 proc mean_latency {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -28,8 +18,48 @@ proc mean_latency {pins} {
     expr {$sum / [llength $pins]}
 }
 
-# Puts a chain of delay buffers between a net's driver and its loads, in place of any chain that
-# an earlier call put there. The loads move to a net of their own behind the chain.
+proc register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+        if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+# Registers behind a net, through buffers and clock gates.
+proc branch_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master]} {
+                lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+            } elseif {[regexp {^(BUF|ICG)} $master]} {
+                lappend nets [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+# Puts a chain of delay buffers between a net's driver and its loads, in place of the chain that
+# an earlier call put there. The loads move to a net of their own at the end of the chain.
 proc delay_net {net stages} {
     global block delay_chains clock_delay_buffer
     set name [$net getName]
@@ -84,6 +114,8 @@ set delay_chains {}
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
 # registers. Each macro's clock pins get a buffer of their own beside them instead, which the
 # builder takes for a sink with the buffer's delay behind it and balances with the registers.
+# A buffer at an APT pin channel joins the channel's group, since the legalizer keeps all other
+# cells out of it; the pins lie on the macro edges, just outside the channel's region.
 set macro_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -102,6 +134,16 @@ foreach inst [$block getInsts] {
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$pin_x >= [$box xMin] - $dbu && $pin_x <= [$box xMax] + $dbu \
+                    && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
+                $group addInst $buffer
+            }
+        }
+    }
     lappend macro_buffers $buffer
 }
 puts "macro clock buffers: [llength $macro_buffers]"
@@ -141,48 +183,52 @@ foreach gate $root_gates {
 }
 foreach buffer $macro_buffers {
     set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
 }
 puts "root clock gates: [llength $root_gates]"
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # GATES TO THE ROOT
 # The builder balances a gated branch by hanging its gate lower in the tree, so a gate whose
-# registers are few or near ends up far below the root. Each gate moves up to the net that feeds
-# the earliest one, and delay buffers behind it keep its branch clocked as before. Tree buffers
-# left without loads go.
+# registers are few or near ends up far below the root. All gates move to a buffer of their
+# own, fed from one level above the earliest gate, and delay buffers behind each gate keep its
+# branch clocked as the builder had it. Tree buffers left without loads go.
 set gate_pins [lmap gate $root_gates { get_pins -of_objects [get_cells [string map {\\ {}} [$gate getName]]] -filter "name == CLK" }]
 set gate_times [lmap pin $gate_pins { latency $pin }]
 puts [format "root gates clocked at %.1f to %.1f ps by the tree" [tcl::mathfunc::min {*}$gate_times] [tcl::mathfunc::max {*}$gate_times]]
 set first [lindex $root_gates [lindex [lsort -real -indices $gate_times] 0]]
-set trunk [[$first findITerm CLK] getNet]
 
-proc load_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    return $pins
-}
-
-set branch_times {}
+set branches {}
 foreach gate $root_gates {
     set net [[$gate findITerm GCLK] getNet]
-    dict set branch_times [$net getName] [mean_latency [load_pins $net]]
+    set pins [branch_registers $net]
+    dict set branches [$net getName] [list $pins [mean_latency $pins]]
 }
+
+set trunk [[$first findITerm CLK] getNet]
+foreach iterm [$trunk getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set trunk [[[$iterm getInst] findITerm A] getNet]
+    }
+}
+set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] root_gate_clock]
+set gate_net [odb::dbNet_create $block root_gate_clock]
+$gate_net setSigType CLOCK
+[$gate_driver findITerm A] connect $trunk
+[$gate_driver findITerm Y] connect $gate_net
+$gate_driver setLocation $root_x [expr {$root_y - 2 * $row_height}]
+$gate_driver setPlacementStatus PLACED
 
 set removed 0
 foreach gate $root_gates {
     set net [[$gate findITerm CLK] getNet]
-    if {$net eq $trunk} continue
     [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $trunk
-    while {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+    [$gate findITerm CLK] connect $gate_net
+    while {![llength [load_pins $net]]} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
@@ -197,32 +243,31 @@ foreach gate $root_gates {
         set net $up
     }
 }
+detailed_placement
 puts "tree buffers removed above the root gates: $removed"
 
 set stages {}
-set stage_delay $clock_delay_stage
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+for {set round 1} {1} {incr round} {
     estimate_parasitics -placement
     set early {}
-    foreach gate $root_gates {
-        set net [[$gate findITerm GCLK] getNet]
-        set name [$net getName]
-        set tail [expr {[dict exists $delay_chains $name] ? [lindex [dict get $delay_chains $name] 1] : $net}]
-        dict set early $name [expr {[dict get $branch_times $name] - [mean_latency [load_pins $tail]]}]
+    dict for {name branch} $branches {
+        lassign $branch pins time
+        dict set early $name [expr {$time - [mean_latency $pins]}]
     }
-    set shift [dict get $early [[[$first findITerm GCLK] getNet] getName]]
-    set worst 0.0
-    dict for {name time} $early {
-        set time [expr {$time - $shift}]
-        set worst [expr {max($worst, abs($time))}]
-        set count [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}]
-        dict set stages $name [expr {max(0, $count + round($time / $stage_delay))}]
-    }
-    puts [format "round %d: root gate branches within %.1f ps of their timing in the tree" $round $worst]
+    set worst [tcl::mathfunc::max {*}[lmap time [dict values $early] { expr {abs($time)} }]]
+    puts [format "round %d: root gate branches within %.1f ps of the tree's timing" $round $worst]
     if {$worst <= $clock_balance_tolerance / 2.0 || $round == $clock_balance_rounds} break
-    dict for {name count} $stages {
-        delay_net [$block findNet $name] $count
+    set changed 0
+    dict for {name time} $early {
+        set count [expr {[dict exists $stages $name] ? [dict get $stages $name] : 0}]
+        set more [expr {max(0, $count + round($time / $clock_delay_stage))}]
+        if {$more != $count} {
+            dict set stages $name $more
+            delay_net [$block findNet $name] $more
+            incr changed
+        }
     }
+    if {!$changed} break
     detailed_placement
 }
 dict for {name chain} $delay_chains {
@@ -233,29 +278,31 @@ dict for {name chain} $delay_chains {
 foreach gate $root_gates {
     $gate setPlacementStatus PLACED
 }
+set_dont_touch [get_cells root_gate_clock]
 
 # AXI CLOCK
 # axi_clk enters on a port of its own with its edges aligned to clk at the pins, and its small
 # tree would clock the crossing registers far ahead of the core side. A chain behind the port
 # brings its registers to the mean arrival of the clk registers.
-estimate_parasitics -placement
 set core_registers [register_pins clk]
 set axi_registers [register_pins axi_clk]
 set axi_net [[$block findBTerm axi_clk] getNet]
 set axi_stages 0
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+set stage_delay $clock_delay_stage
+for {set round 1} {1} {incr round} {
+    estimate_parasitics -placement
     set gap [expr {[mean_latency $core_registers] - [mean_latency $axi_registers]}]
     puts [format "round %d: axi_clk registers %.1f ps ahead of clk with %d delay buffers" $round $gap $axi_stages]
-    if {abs($gap) <= $clock_balance_tolerance / 2.0 || $round == $clock_balance_rounds} break
     if {$axi_stages > 0} {
         set stage_delay [expr {max(1.0, ($first_gap - $gap) / $axi_stages)}]
     } else {
         set first_gap $gap
     }
-    set axi_stages [expr {max(0, round($first_gap / $stage_delay))}]
+    set more [expr {max(0, round($first_gap / $stage_delay))}]
+    if {$more == $axi_stages || $round == $clock_balance_rounds} break
+    set axi_stages $more
     delay_net $axi_net $axi_stages
     detailed_placement
-    estimate_parasitics -placement
 }
 if {$axi_stages > 0} {
     foreach buffer [lindex [dict get $delay_chains [$axi_net getName]] 0] {
@@ -267,12 +314,34 @@ if {$axi_stages > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+set core_times [lmap pin $core_registers { latency $pin }]
+puts [format "clk registers before repair at SS: %.1f to %.1f ps, mean %.1f ps" \
+    [tcl::mathfunc::min {*}$core_times] [tcl::mathfunc::max {*}$core_times] [mean_latency $core_registers]]
 
 # TIMING REPAIR
-# Setup at SS and hold at FF in one pass, with a hold margin for extraction.
+# Setup at SS and hold at FF in one pass, with a hold margin for extraction. Registers and clock
+# cells are held in place meanwhile, since a register moved along a late path stretches its leaf
+# of the tree.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] || ([$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK")} {
+            lappend held $inst
+            break
+        }
+    }
+}
+foreach inst $held {
+    $inst setPlacementStatus FIRM
+}
 repair_timing -hold_margin $hold_margin
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement
+puts "cells held during repair: [llength $held]"
 
 # FIGURES
 estimate_parasitics -placement
@@ -283,14 +352,10 @@ foreach corner $corners {
 set core_mean [mean_latency $core_registers]
 set core_times [lmap pin $core_registers { latency $pin }]
 set gate_times [lmap pin $gate_pins { latency $pin }]
-set macro_times {}
-foreach buffer $macro_buffers {
-    foreach pin [load_pins [[$buffer findITerm Y] getNet]] {
-        lappend macro_times [latency $pin]
-    }
-}
+set macro_pins [concat {*}[lmap buffer $macro_buffers { load_pins [[$buffer findITerm Y] getNet] }]]
+set macro_times [lmap pin $macro_pins { latency $pin }]
 set slew 0.0
-foreach pin [concat $core_registers $axi_registers [concat {*}[lmap buffer $macro_buffers { load_pins [[$buffer findITerm Y] getNet] }]]] {
+foreach pin [concat $core_registers $axi_registers $macro_pins] {
     set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 puts [format "clk registers at SS: %.1f to %.1f ps, mean %.1f ps" \

@@ -11,7 +11,9 @@ FLOW_THREADS ?= $(or $(THREADS),8)
 IMAGE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
-FLOW_STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_chains 8_detail_place
+FLOW_STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_chains 8_detail_place 9_cts 10_route
+GDS_MERGE ?= klayout -zz
+GDS_ALLOW_EMPTY ?= ^fake
 
 # CONTENT STAMPS
 # A stamp holds the sha256 of its file and is rewritten only when that changes, so a stage that
@@ -65,10 +67,36 @@ $(FLOW_DIR)/7_scan_chains.odb: $(call stamps,flow/7_scan_chains.tcl $(FLOW_COMMO
 $(FLOW_DIR)/8_detail_place.odb: $(call stamps,flow/8_detail_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_scan_chains.odb)
 	$(run_stage) && grep -E '^(setup|utilization|cells)' $(FLOW_DIR)/logs/8_detail_place.log
 
+$(FLOW_DIR)/9_cts.odb: $(call stamps,flow/9_cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_detail_place.odb)
+	$(run_stage) && grep -E '^((axi_)?clk registers at|root clock gates|macro clock pins|register and macro|setup|hold)' $(FLOW_DIR)/logs/9_cts.log
+
+$(FLOW_DIR)/10_route.odb: $(call stamps,flow/10_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_cts.odb)
+	$(run_stage) && grep -E '^(global route overflow|router violations|antenna|setup|hold)' $(FLOW_DIR)/logs/10_route.log
+
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_DIR)/$(stage).def: $(FLOW_DIR)/$(stage).odb))
 
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/8_detail_place.odb
 	cp $(FLOW_DIR)/8_detail_place.def $@
+
+# FINISH
+# The final database and DEF under the names that sign-off reads, their GDS and a picture.
+$(FLOW_DIR)/final.odb: $(call stamps,flow/11_finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb)
+	@mkdir -p $(FLOW_DIR)/logs && echo "stage 11_finish" \
+	    && { FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+	         $(PLACE_AND_ROUTE) flow/11_finish.tcl > $(FLOW_DIR)/logs/11_finish.log 2>&1 \
+	         || { tail -20 $(FLOW_DIR)/logs/11_finish.log; exit 1; }; } \
+	    && grep -E '^(nets without|setup|hold)' $(FLOW_DIR)/logs/11_finish.log
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.gds: $(call stamps,flow/merge_gds.py $(FLOW_DIR)/final.def)
+	@$(GDS_MERGE) -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -r flow/merge_gds.py > $(FLOW_DIR)/logs/merge_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+
+$(FLOW_DIR)/final.png: $(call stamps,flow/image.tcl $(FLOW_DIR)/final.def)
+	@IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$@ IMAGE_WIRES=1 $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/final_image.log; exit 1; }
 
 # REPORTS
 # Placed timing in a session of its own at each corner: setup at SS, hold at FF.
@@ -83,5 +111,19 @@ $(FLOW_DIR)/placed.png: $(call stamps,flow/image.tcl $(FLOW_DIR)/place.def)
 	@IMAGE_DEF=$(FLOW_DIR)/place.def IMAGE_FILE=$@ $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/logs/image.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/image.log; exit 1; }
 
-.PHONY: place
+# Clock insertion, skew and clock-pin slew of the final layout, one corner a session.
+$(FLOW_DIR)/reports/clocks_%.txt: $(call stamps,flow/report_clocks.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.odb)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs \
+	    && { FLOW_DIR=$(FLOW_DIR) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$* REPORT=$@ \
+	         $(PLACE_AND_ROUTE) flow/report_clocks.tcl > $(FLOW_DIR)/logs/report_clocks_$*.log 2>&1 \
+	         || { tail -20 $(FLOW_DIR)/logs/report_clocks_$*.log; exit 1; }; } \
+	    && sed -n 4,7p $@
+
+CLOCK_REPORTS = $(foreach corner,SS TT FF,$(FLOW_DIR)/reports/clocks_$(corner).txt)
+
+.PHONY: place finish
 place: $(FLOW_DIR)/place.def $(FLOW_DIR)/reports/timing_SS.txt $(FLOW_DIR)/reports/timing_FF.txt $(FLOW_DIR)/placed.png
+
+finish: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(CLOCK_REPORTS)
+
+SIGNOFF_INPUTS += $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(CLOCK_REPORTS)

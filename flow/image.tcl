@@ -8,8 +8,10 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(IMAGE_DEF)
 
 # Cells and macros only: the supply mesh and signal wires would hide them at this size.
+# IMAGE_WIRES=1 shows the signal wires of a routed layout over them.
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES) ? "true" : "false"}]
 save_image -width 1600 \
-    -display_option {Nets/Signal false} \
+    -display_option [list Nets/Signal $wires] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)

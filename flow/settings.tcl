@@ -28,10 +28,11 @@ set scan_chains 16                   ;# one for axi_clk, the rest balanced over 
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30                ;# ps
-set clock_delay_stage 22             ;# ps, first guess for a delay buffer at SS
+set clock_delay_stage 22             ;# ps, one delay buffer at SS
 set clock_balance_rounds 4
 set clock_balance_tolerance 12       ;# ps
 set hold_margin 15                   ;# ps
@@ -39,3 +40,6 @@ set hold_margin 15                   ;# ps
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.25          ;# share of each layer's tracks kept back in global routing
+set antenna_margin 10                ;# percent
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold's own implant
