@@ -61,8 +61,10 @@ test or run that covers it. Bench runs are named by their plusargs
      - Group clock gates opened one cycle after the first transfer after
        idle needed its clock, so the first AGU check compared stale state.
      - serious
-     - Each group's enable includes the same-cycle port valid, and a hit
-       needs the row's valid flop.
+     - The registers that capture the ports run outside the group gates,
+       and each group's enable includes them, so the group clock runs from
+       the next edge on. A hit needs the row's valid flop. The plan's
+       same-cycle port valid in the root enable could not meet timing.
      - ``test=idle_start``: one allocation and one AGU check after at least
        ten idle cycles.
    * - 6

@@ -186,8 +186,9 @@ dropped and counted. The block never holds a request, because a later probe
 would reach the value buffer after the load's AGU check. The L1D must
 answer an accepted probe exactly 4 cycles after acceptance on the same
 probe port (a request accepted in cycle n returns in cycle n+4), or not at
-all. The block does not check the answer's port or timing. A response
-whose LQ index has no pending probe is discarded.
+all. The block pairs each answer with the probe accepted on the same probe port
+4 cycles before. It discards an answer with no such probe or with another
+LQ index, and an answer whose row is no longer pending for that LQ index.
 
 Forwarded data is a prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

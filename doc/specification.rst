@@ -340,8 +340,8 @@ i[5:0] of bank p.
   data. Data with no such probe, or with another LQ index, is discarded.
   In the next cycle, if the row is pending with the same bit 6, the data
   macro is written at the next edge, which also sets valid and clears
-  pending. If both probe
-  ports name one bank, port 0 is written and port 1 is discarded.
+  pending. If the delay lines of both probe ports name one bank, port 1 is
+  discarded.
 
 At one row and edge, allocation wins over acceptance, and acceptance over
 data.
@@ -381,7 +381,8 @@ A flush in cycle c:
   and queue entry that would hold, after that edge, an LQ index in the
   circular range from ``flush_lqid`` up to, not including, the allocation
   tail. A queue entry counts by its youngest merged LQ index. A killed lane
-  writes no record and no probe request at that edge and counts nothing.
+  writes no probe request at that edge and counts nothing. An APT write it
+  makes at that edge goes to a record that the same kill clears.
 
 The allocation tail is the LQ index after the last valid allocation. After
 the allocations of cycle c it gives the end of the flush range, and at
@@ -404,7 +405,9 @@ and APT bank, one row of all 24 banks per cycle, in 256 cycles. The walk is
 active in the cycles after its first edge up to the edge that writes row
 255. At its first edge it empties the lanes, the queues, the training
 stages and the in-flight records, and clears every value-buffer row.
-Counters still count what was decided in the cycle before that edge.
+Counters still count what was decided in the cycle before that edge, and an
+allocation of that cycle took a lane and writes its record, valid, at its
+E2 after that edge.
 
 While the walk is active, allocations get no lane and count in
 LANE_DROPS, a training stage that reads its record is dropped whole, and an
@@ -450,11 +453,20 @@ Clock gating
 Root-level gates (``lap_clock_gate``, an integrated clock gate with a test
 enable) switch whole groups near the root of the ``clk`` tree: each lane,
 the LHT banks with their queues, the APT banks with their queues, each
-value-buffer bank, the in-flight table and the counters. A group's enable
-is the same-cycle port valid that feeds it, ORed with the group's
-registered activity, the synchronized reset and the walk. The first
-transfer after idle is then captured, reset clears every register, and the
-walk reaches every macro. Synthesis adds leaf gates below the root gates.
+value-buffer bank, the in-flight table and the counters. The registers that
+capture the ports (allocation, training, probe data and AGU inputs) and the
+value-buffer macros run outside the root gates, with leaf gates from
+synthesis, so the first transfer after idle is captured whatever the group
+gates do. A group's enable is the OR of those capture registers that feed
+it, the group's registered activity, the synchronized reset and the walk.
+Reset then clears every register and the walk reaches every macro. The
+counters' events are registered on the free clock, so their gate is enabled
+by those registers alone.
+
+A same-cycle port valid cannot drive a root gate. The root gates sit about
+130 ps down the tree at SS, while the inputs arrive 415 ps after the mean
+clock arrival at the registers, about 415 ps later still, which leaves no
+time for the enable logic and the gate's setup.
 
 At idle (the clock running, no allocation, branch, flush, training, probe
 data or AGU traffic, and AXI quiet) only the input valid registers, the
@@ -503,3 +515,126 @@ Timing is signed off at SS (0.63 V, 100 C) for setup and hold, and at FF for
 hold, with 25 ps setup and 8 ps hold uncertainty and 5% on-chip variation,
 10% on the macros, whose views are typical only. Every figure that rests on
 the macro views is an estimate.
+
+Floorplan
+---------
+
+The block is a landscape rectangle with a width of 1.6 times its height.
+The core is sized so that standard cells and macros fill 62% of it at the
+floorplan. With 13,055 um2 of synthesized cells and 18,960 um2 of macros
+(24 x 16.72 x 42.0 um and 9 x 8.36 x 28.0 um), the core is 287.3 x 179.6 um
+(run 1 of the run table). The outline is fixed at RTL freeze from the frozen
+netlist by the same rule.
+
+::
+
+                     N: alloc_*, br_*, flush_*
+     +---------+---------------------------------------+---------+
+     |   CK    |  LHT 0-7, four facing pairs           |  APT    |
+     |  APT    +---------------------------------------+  4-7    |
+     |  0-3    |                                       |  two    |
+     |  two    |  lanes, hashes, both crossbars,       | stacked |
+   W | stacked |  in-flight table, training, probe     |  pairs  | E
+     |  pairs  |  arbiter, AXI registers at the west   |         |
+     +---------+---------+-----------------+-----------+---------+
+     | APT 8-11, 2 pairs | VB 0-3, pairs   | APT 12-15, 2 pairs  |
+     |                   | two high        |                     |
+     +-------------------+-----------------+---------------------+
+            S: probe_req_*, probe_rsp_*, agu_*, fwd_*, train_*
+
+Every macro pin lies on the left long edge on M4, so macros are placed in
+facing pairs, one of them mirrored, around a 10 um pin channel. A pair of
+256x64 macros is 43.44 x 42 um and a pair of 64x64 macros 26.72 x 28 um.
+Each macro keeps a 2 um halo, and groups keep at least 4 um between them.
+In the side columns the pairs stack two high (43.44 x 84 um), so that every
+pin faces a channel.
+
+* The LHT row lies on the north edge under the allocation pins, so that the
+  E2 address crossbar starts next to the lanes.
+* The checkpoint macro sits at the top of the west column under the branch
+  and flush pins.
+* The value buffer sits at the middle of the south edge. The ``agu_`` and
+  ``fwd_`` pins of pipe p lie below bank p, because the AGU address goes
+  from the pin straight to the macros' read address, and the
+  ``probe_rsp_`` pins lie in the middle of the group.
+* The lanes, crossbars, in-flight table, training and probe arbiter fill
+  the centre. Each ``lap_apt_update`` is held in its bank pair's pin channel,
+  with free area kept there for the late change.
+
+Signals use M1 to M7. Routing over the macros uses M5 to M7, because the
+views block M1 to M4. M8 and M9 carry only the power mesh.
+
+Power grid
+----------
+
+The grid has M1 rails with M2 followpins, M5 and M6 straps, and an M7, M8 and
+M9 mesh. The macros get M5 straps across their M4 supply stripes. The block
+is fed from flip-chip bumps over it, VDD and VSS each on a 50 um pitch, which
+sign-off takes as source points on the M9 straps.
+
+The static drop is held to 3% of the supply per rail at TT. The macros are
+counted at 3.0 mW per 256x64 and 2.0 mW per 64x64 macro (90 mW in all),
+which are estimates, since the views have no characterized power. The
+block's share of the drop is the whole 3%, because it is flat and the chip
+grid above the bumps is outside it.
+
+Timing budget
+-------------
+
+At SS a cycle of 833 ps leaves 808 ps after the 25 ps uncertainty, less 5%
+derate on cells and wires and 10% on the macros. The macros' clock to
+output is 218 ps in their typical view, 240 ps with the derate, and their
+setup and hold are 50 ps, 55 ps with the derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - Budget
+   * - 0
+     - allocation pins (415 ps) to the E1 registers through the context and
+       LHT hash
+     - 390 ps
+   * - 0
+     - AGU pins (330 ps) to the value-buffer macros' read address
+     - 420 ps
+   * - 1 (E2), 4 (E5)
+     - lane register, bank arbitration, address crossbar across up to
+       150 um, macro setup
+     - 750 ps
+   * - 2 (E3), 5 (E6)
+     - macro output, 8:1 or 16:1 data crossbar back to the lane
+     - 570 ps
+   * - 6 (E7)
+     - tag check, probe arbitration, probe request register, then 375 ps
+       outside
+     - 430 ps to the pin
+
+Long paths are cut in the RTL, not by exceptions. The only exceptions are
+the bounds on the two asynchronous reset pins.
+
+Area, cells and power
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - 24 table banks with queues and rules
+     - 41,000
+   * - in-flight table
+     - 26,000
+   * - training
+     - 5,400
+   * - 4 lanes
+     - 6,600
+   * - 4 value-buffer banks
+     - 7,800
+   * - control, registers, path history, probe arbiter
+     - 3,000
+
+These are the synthesized counts of the first full netlist (about 89,000
+cells with four lanes). Layout adds hold buffers at every macro input, taps
+and repair, about 12% more cells. SLVT cells stay at 28% or fewer.

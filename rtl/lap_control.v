@@ -18,15 +18,15 @@ module lap_control (
   output wire         walk_active,
   output wire [7:0]   walk_row,
   output wire         walk_clear,
-  input  wire [2:0]   lookup_count,
-  input  wire [2:0]   lane_drop_count,
-  input  wire [3:0]   bank_drop_count,
-  input  wire [1:0]   probe_count,
-  input  wire [2:0]   probe_drop_count,
-  input  wire [2:0]   hit_count,
-  input  wire [2:0]   mismatch_count,
-  input  wire [3:0]   train_drop_count,
-  input  wire [7:0]   flush_kill_count,
+  input  wire [3:0]   lookup_events,       // one bit per event counted at the coming edge
+  input  wire [3:0]   lane_drop_events,
+  input  wire [7:0]   bank_drop_events,
+  input  wire [1:0]   probe_events,
+  input  wire [5:0]   probe_drop_events,
+  input  wire [3:0]   hit_events,
+  input  wire [3:0]   mismatch_events,
+  input  wire [35:0]  train_drop_events,
+  input  wire [7:0]   flush_kill_count,    // number counted at the coming edge
   output wire [287:0] counters
 );
 
@@ -96,35 +96,27 @@ module lap_control (
   assign invalidate_ack = ack_register;
 
   // COUNTERS
-  // Event counts are registered once before the adders, so each counter
-  // shows its events one edge after the edge at which they happen.
-  wire [31:0] counts [0:8];
+  // Events are registered on the free clock, one bit each, and summed behind the register, so
+  // each counter adds them one edge after the edge at which they are counted, and the counter
+  // clock gate is enabled from registers alone. The flush kills come as a number.
+  wire [35:0] events [0:8];
 
-  assign counts[0] = {29'd0, lookup_count};
-  assign counts[1] = {29'd0, lane_drop_count};
-  assign counts[2] = {28'd0, bank_drop_count};
-  assign counts[3] = {30'd0, probe_count};
-  assign counts[4] = {29'd0, probe_drop_count};
-  assign counts[5] = {29'd0, hit_count};
-  assign counts[6] = {29'd0, mismatch_count};
-  assign counts[7] = {28'd0, train_drop_count};
-  assign counts[8] = {24'd0, flush_kill_count};
+  assign events[0] = {32'd0, lookup_events};
+  assign events[1] = {32'd0, lane_drop_events};
+  assign events[2] = {28'd0, bank_drop_events};
+  assign events[3] = {34'd0, probe_events};
+  assign events[4] = {30'd0, probe_drop_events};
+  assign events[5] = {32'd0, hit_events};
+  assign events[6] = {32'd0, mismatch_events};
+  assign events[7] = train_drop_events;
+  assign events[8] = {28'd0, flush_kill_count};
 
-  wire any_count = |{lookup_count, lane_drop_count, bank_drop_count, probe_count, probe_drop_count, hit_count, mismatch_count, train_drop_count, flush_kill_count};
-
-  reg any_pending;
-  wire counter_clk;
-
-  always @(posedge counter_clk) begin
-    if (!reset_n)
-      any_pending <= 1'b0;
-    else
-      any_pending <= any_count;
-  end
+  wire [8:0] counter_pending;
+  wire       counter_clk;
 
   lap_clock_gate u_counter_gate (
     .clk(clk),
-    .enable(any_count | any_pending | walk_register | !reset_n),
+    .enable((|counter_pending) | walk_register | !reset_n),
     .test_enable(test_enable),
     .gated_clk(counter_clk)
   );
@@ -132,25 +124,42 @@ module lap_control (
   genvar k;
   generate
     for (k = 0; k < 9; k = k + 1) begin : counter
-      localparam integer WIDTH = (k == 8) ? 8 : 4;
+      localparam integer WIDTH = (k == 7) ? 36 : (k == 2 || k == 8) ? 8 : (k == 4) ? 6 : (k == 3) ? 2 : 4;
 
       reg [WIDTH-1:0] pending;
-      reg [31:0] value;
+      reg [31:0]      value;
+      wire [31:0]     increment;
 
-      always @(posedge counter_clk) begin
+      always @(posedge clk) begin
         if (!reset_n)
           pending <= {WIDTH{1'b0}};
         else
-          pending <= counts[k][WIDTH-1:0];
+          pending <= events[k][WIDTH-1:0];
+      end
+
+      if (k == 8) begin : number
+        assign increment = {24'd0, pending};
+      end else begin : single
+        reg     [31:0] event_sum;
+        integer        e;
+
+        always @(*) begin
+          event_sum = 32'd0;
+          for (e = 0; e < WIDTH; e = e + 1)
+            event_sum = event_sum + {31'd0, pending[e]};
+        end
+
+        assign increment = event_sum;
       end
 
       always @(posedge counter_clk) begin
         if (!reset_n)
           value <= 32'd0;
         else
-          value <= value + {{(32-WIDTH){1'b0}}, pending};
+          value <= value + increment;
       end
 
+      assign counter_pending[k] = |pending;
       assign counters[32*k+31:32*k] = value;
     end
   endgenerate

@@ -1,4 +1,4 @@
-// In-flight records of every LQ index, read by training and probe responses.
+// In-flight records of every LQ index, read by training.
 module lap_inflight #(
   parameter LANES = 4
 ) (
@@ -8,7 +8,7 @@ module lap_inflight #(
   input  wire               walk_active,
   input  wire               walk_clear,
 
-  // ALLOCATION AT E1
+  // ALLOCATION AT THE PORT, WRITTEN AT E2
   input  wire [3:0]         alloc_valid,
   input  wire [27:0]        alloc_lqid,
   input  wire [63:0]        alloc_context,
@@ -20,12 +20,11 @@ module lap_inflight #(
   input  wire [4*LANES-1:0] apt_write_bank,
   input  wire [8*LANES-1:0] apt_write_row,
 
-  // FLUSH KILL
-  input  wire               flush_valid,       // flush at the port, cycle c
-  input  wire               next_kill_valid,   // kill range of that flush, in cycle c
-  input  wire [6:0]         next_kill_first,
-  input  wire [6:0]         next_kill_tail,
-  output wire [7:0]         flush_kill_count,
+  // FLUSH KILL AT EDGE C+2
+  input  wire               kill_valid,
+  input  wire [6:0]         kill_first,
+  input  wire [6:0]         kill_tail,
+  output wire [7:0]         flush_kill_count,  // counted at edge c+3
 
   // TRAINING READ
   input  wire [511:0]       train_select,      // one-hot LQ index per port
@@ -33,75 +32,76 @@ module lap_inflight #(
   output reg  [63:0]        train_context,
   output reg  [3:0]         train_apt_valid,
   output reg  [15:0]        train_apt_bank,
-  output reg  [31:0]        train_apt_row,
-
-  // PROBE RESPONSE READ
-  input  wire [13:0]        response_lqid,
-  output reg  [3:0]         response_port
+  output reg  [31:0]        train_apt_row
 );
 
-  // KILL RANGE REGISTERS
-  // Both ends are decoded in the flush cycle and registered, so that the clear and the
-  // FLUSH_KILLS sum at edge c+2 start from registers. The circular range is then the
-  // exclusive OR of the two decodes, inverted when it does not wrap. Each decode is built
-  // from a decode of the three high and the four low index bits, to keep the late tail's
-  // nets narrow.
+  // KILL RANGE
+  // The circular range is the exclusive OR of the two decodes, inverted when it does not
+  // wrap. A range whose ends are equal does not wrap, so it comes out empty.
   reg  [7:0]   first_high_above;
   reg  [7:0]   first_high_equal;
   reg  [15:0]  first_low_from;
   reg  [7:0]   tail_high_below;
   reg  [7:0]   tail_high_equal;
   reg  [15:0]  tail_low_below;
-  reg  [127:0] next_from_first;
-  reg  [127:0] next_below_tail;
+  reg  [127:0] from_first;
+  reg  [127:0] below_tail;
   integer      r;
 
   always @(*) begin
     for (r = 0; r < 8; r = r + 1) begin
-      first_high_above[r] = r[2:0] > next_kill_first[6:4];
-      first_high_equal[r] = r[2:0] == next_kill_first[6:4];
-      tail_high_below[r] = r[2:0] < next_kill_tail[6:4];
-      tail_high_equal[r] = r[2:0] == next_kill_tail[6:4];
+      first_high_above[r] = r[2:0] > kill_first[6:4];
+      first_high_equal[r] = r[2:0] == kill_first[6:4];
+      tail_high_below[r] = r[2:0] < kill_tail[6:4];
+      tail_high_equal[r] = r[2:0] == kill_tail[6:4];
     end
     for (r = 0; r < 16; r = r + 1) begin
-      first_low_from[r] = r[3:0] >= next_kill_first[3:0];
-      tail_low_below[r] = r[3:0] < next_kill_tail[3:0];
+      first_low_from[r] = r[3:0] >= kill_first[3:0];
+      tail_low_below[r] = r[3:0] < kill_tail[3:0];
     end
     for (r = 0; r < 128; r = r + 1) begin
-      next_from_first[r] = first_high_above[r/16] | (first_high_equal[r/16] & first_low_from[r%16]);
-      next_below_tail[r] = tail_high_below[r/16] | (tail_high_equal[r/16] & tail_low_below[r%16]);
+      from_first[r] = first_high_above[r/16] | (first_high_equal[r/16] & first_low_from[r%16]);
+      below_tail[r] = tail_high_below[r/16] | (tail_high_equal[r/16] & tail_low_below[r%16]);
     end
   end
 
-  reg [127:0] from_first;
-  reg [127:0] below_tail;
-  reg         kill_straight;           // the range does not wrap
-  reg         kill_armed;
-
-  wire [127:0] kill_range = (from_first ^ below_tail ^ {128{kill_straight}}) & {128{kill_armed}};
+  wire         kill_straight = kill_first <= kill_tail;
+  wire [127:0] kill_range = (from_first ^ below_tail ^ {128{kill_straight}}) & {128{kill_valid}};
 
   // TABLE CLOCK GATE
-  wire table_clk;
+  reg  [3:0] e1_valid;
+  reg        kill_counting;            // partial kill sums are loaded
+  wire       table_clk;
 
   lap_clock_gate u_gate (
     .clk         (clk),
-    .enable      ((|alloc_valid) | (|apt_write) | flush_valid | kill_armed | walk_active | walk_clear | !reset_n),
+    .enable      ((|alloc_valid) | (|e1_valid) | (|apt_write) | kill_valid | kill_counting | walk_active | walk_clear | !reset_n),
     .test_enable (test_enable),
     .gated_clk   (table_clk)
   );
 
+  // E1 ALLOCATION REGISTERS
+  // The record write waits for E2, since the LQ index has no time for its decode in cycle 0.
+  // A walk that begins at E1 leaves these registers alone, so the record is written at E2.
+  reg [3:0]  e1_lane;
+  reg [27:0] e1_lqid;
+  reg [63:0] e1_context;
+  integer    q;
+
   always @(posedge table_clk) begin
     if (!reset_n)
-      kill_armed <= 1'b0;
+      e1_valid <= 4'b0000;
     else
-      kill_armed <= next_kill_valid;
+      e1_valid <= alloc_valid;
   end
 
   always @(posedge table_clk) begin
-    if (flush_valid) begin
-      from_first <= next_from_first;
-      below_tail <= next_below_tail;
-      kill_straight <= next_kill_first < next_kill_tail;
+    for (q = 0; q < 4; q = q + 1) begin
+      if (alloc_valid[q]) begin
+        e1_lane[q] <= alloc_lane[q];
+        e1_lqid[7*q +: 7] <= alloc_lqid[7*q +: 7];
+        e1_context[16*q +: 16] <= alloc_context[16*q +: 16];
+      end
     end
   end
 
@@ -109,16 +109,15 @@ module lap_inflight #(
   // Each port and lane decodes its index once into two one-hot groups. A younger port or lane
   // wins if two name one index, which the LQ rules exclude. The valid masks the decoded index
   // after the shift, so that the unknown index of an idle lane stays out of four-state runs.
-  reg [63:0]        alloc_low;
-  reg [31:0]        alloc_high;
+  reg [63:0]         alloc_low;
+  reg [31:0]         alloc_high;
   reg [16*LANES-1:0] apt_low;
   reg [8*LANES-1:0]  apt_high;
-  integer            q;
 
   always @(*) begin
     for (q = 0; q < 4; q = q + 1) begin
-      alloc_low[16*q +: 16] = {16{alloc_valid[q]}} & (16'h0001 << alloc_lqid[7*q +: 4]);
-      alloc_high[8*q +: 8] = 8'h01 << alloc_lqid[7*q+4 +: 3];
+      alloc_low[16*q +: 16] = {16{e1_valid[q]}} & (16'h0001 << e1_lqid[7*q +: 4]);
+      alloc_high[8*q +: 8] = 8'h01 << e1_lqid[7*q+4 +: 3];
     end
     for (q = 0; q < LANES; q = q + 1) begin
       apt_low[16*q +: 16] = {16{apt_write[q]}} & (16'h0001 << apt_write_lqid[7*q +: 4]);
@@ -129,7 +128,6 @@ module lap_inflight #(
   // RECORDS
   wire [127:0]  record_valid;
   wire [127:0]  record_apt_valid;
-  wire [255:0]  record_port;
   wire [2047:0] record_context;
   wire [511:0]  record_apt_bank;
   wire [1023:0] record_apt_row;
@@ -139,7 +137,6 @@ module lap_inflight #(
     for (i = 0; i < 128; i = i + 1) begin : record
       reg              valid;
       reg              apt_valid;
-      reg [1:0]        port_number;
       reg [15:0]       load_context;
       reg [3:0]        apt_bank;
       reg [7:0]        apt_row;
@@ -148,7 +145,6 @@ module lap_inflight #(
       reg [LANES-1:0]  apt_hit;
       reg [LANES-1:0]  apt_select;
       reg              alloc_took_lane;
-      reg [1:0]        alloc_port;
       reg [15:0]       alloc_record_context;
       reg [3:0]        apt_write_bank_select;
       reg [7:0]        apt_write_row_select;
@@ -159,11 +155,10 @@ module lap_inflight #(
           alloc_hit[k] = alloc_low[16*k + i%16] & alloc_high[8*k + i/16];
         for (k = 0; k < 4; k = k + 1)
           alloc_select[k] = alloc_hit[k] & ~(|(alloc_hit >> (k + 1)));
-        alloc_took_lane = |(alloc_select & alloc_lane);
-        alloc_port = {alloc_select[3] | alloc_select[2], alloc_select[3] | alloc_select[1]};
+        alloc_took_lane = |(alloc_select & e1_lane);
         alloc_record_context = 16'h0000;
         for (k = 0; k < 4; k = k + 1)
-          alloc_record_context = alloc_record_context | ({16{alloc_select[k]}} & alloc_context[16*k +: 16]);
+          alloc_record_context = alloc_record_context | ({16{alloc_select[k]}} & e1_context[16*k +: 16]);
 
         for (k = 0; k < LANES; k = k + 1)
           apt_hit[k] = apt_low[16*k + i%16] & apt_high[8*k + i/16];
@@ -177,15 +172,13 @@ module lap_inflight #(
         end
       end
 
-      // FLAGS AND PORT
+      // FLAGS
+      // The allocation wins over an APT write of the same edge.
       always @(posedge table_clk) begin
         if (!reset_n) begin
           valid <= 1'b0;
           apt_valid <= 1'b0;
-          port_number <= 2'd0;
         end else begin
-          if (|alloc_hit)
-            port_number <= alloc_port;
           if (walk_clear | kill_range[i]) begin
             valid <= 1'b0;
             apt_valid <= 1'b0;
@@ -210,7 +203,6 @@ module lap_inflight #(
 
       assign record_valid[i] = valid;
       assign record_apt_valid[i] = apt_valid;
-      assign record_port[2*i +: 2] = port_number;
       assign record_context[16*i +: 16] = load_context;
       assign record_apt_bank[4*i +: 4] = apt_bank;
       assign record_apt_row[8*i +: 8] = apt_row;
@@ -220,7 +212,6 @@ module lap_inflight #(
   // TRAINING READS
   reg [29:0] read_word;
   integer    t;
-  integer    g;
   integer    j;
 
   always @(*) begin
@@ -237,36 +228,15 @@ module lap_inflight #(
     end
   end
 
-  // RESPONSE PORT READS
-  reg [15:0] response_low;
-  reg [7:0]  response_high;
-  reg [1:0]  group_port;
-  reg [1:0]  read_port;
-
-  always @(*) begin
-    for (t = 0; t < 2; t = t + 1) begin
-      response_low = 16'h0001 << response_lqid[7*t +: 4];
-      response_high = 8'h01 << response_lqid[7*t+4 +: 3];
-      read_port = 2'd0;
-      for (g = 0; g < 8; g = g + 1) begin
-        group_port = 2'd0;
-        for (j = 0; j < 16; j = j + 1)
-          group_port = group_port | ({2{response_low[j]}} & record_port[2*(16*g + j) +: 2]);
-        read_port = read_port | ({2{response_high[g]}} & group_port);
-      end
-      response_port[2*t +: 2] = read_port;
-    end
-  end
-
   // FLUSH KILL COUNT
-  // Adder tree over the killed records, since a chain of 128 increments is far too deep.
+  // Sixteen sums of 8 killed records are registered at edge c+2 and added in the next cycle.
+  // The kill range is empty outside the kill cycle, so the sums return to zero at the next
+  // edge, for which kill_counting keeps the clock running.
   wire [127:0] killed = record_valid & kill_range;
-  reg  [1:0]   sum2  [0:63];
-  reg  [2:0]   sum4  [0:31];
-  reg  [3:0]   sum8  [0:15];
-  reg  [4:0]   sum16 [0:7];
-  reg  [5:0]   sum32 [0:3];
-  reg  [6:0]   sum64 [0:1];
+  reg  [1:0]   sum2 [0:63];
+  reg  [2:0]   sum4 [0:31];
+  reg  [3:0]   sum8 [0:15];
+  reg  [63:0]  kill_sums;
   integer      s;
 
   always @(*) begin
@@ -276,14 +246,27 @@ module lap_inflight #(
       sum4[s] = {1'b0, sum2[2*s]} + {1'b0, sum2[2*s+1]};
     for (s = 0; s < 16; s = s + 1)
       sum8[s] = {1'b0, sum4[2*s]} + {1'b0, sum4[2*s+1]};
-    for (s = 0; s < 8; s = s + 1)
-      sum16[s] = {1'b0, sum8[2*s]} + {1'b0, sum8[2*s+1]};
-    for (s = 0; s < 4; s = s + 1)
-      sum32[s] = {1'b0, sum16[2*s]} + {1'b0, sum16[2*s+1]};
-    for (s = 0; s < 2; s = s + 1)
-      sum64[s] = {1'b0, sum32[2*s]} + {1'b0, sum32[2*s+1]};
   end
 
-  assign flush_kill_count = {1'b0, sum64[0]} + {1'b0, sum64[1]};
+  always @(posedge table_clk) begin
+    if (!reset_n) begin
+      kill_counting <= 1'b0;
+      kill_sums <= 64'd0;
+    end else begin
+      kill_counting <= kill_valid;
+      for (s = 0; s < 16; s = s + 1)
+        kill_sums[4*s +: 4] <= sum8[s];
+    end
+  end
+
+  reg [7:0] kill_total;
+
+  always @(*) begin
+    kill_total = 8'd0;
+    for (s = 0; s < 16; s = s + 1)
+      kill_total = kill_total + {4'h0, kill_sums[4*s +: 4]};
+  end
+
+  assign flush_kill_count = kill_total;
 
 endmodule

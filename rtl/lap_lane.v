@@ -206,7 +206,11 @@ module lap_lane (
   wire        lht_hit = lht_entry_valid & (lht_entry_tag == e3_lht_tag) & (lht_confidence >= lht_threshold);
   wire [11:0] apt_index = delta1 ^ {delta2[5:0], delta2[11:6]} ^ {delta3[2:0], delta3[11:3]} ^ e3_context;
 
-  assign record_write = e3_valid & lht_hit & !flushed(e3_lqid);
+  // A lane killed at this edge still writes the APT fields, since the same kill clears the
+  // record, and the kill stays off the record's write path.
+  wire lht_continue = e3_valid & lht_hit & !flushed(e3_lqid);
+
+  assign record_write = e3_valid & lht_hit;
   assign record_lqid = e3_lqid;
   assign record_apt_bank = apt_index[3:0];
   assign record_apt_row = apt_index[11:4];
@@ -223,8 +227,8 @@ module lap_lane (
       e4_valid <= 1'b0;
       e4_request <= 16'h0000;
     end else begin
-      e4_valid <= record_write;
-      e4_request <= record_write ? 16'h0001 << apt_index[3:0] : 16'h0000;
+      e4_valid <= lht_continue;
+      e4_request <= lht_continue ? 16'h0001 << apt_index[3:0] : 16'h0000;
     end
   end
 

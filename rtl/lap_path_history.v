@@ -13,11 +13,9 @@ module lap_path_history (
   input  wire [27:0] alloc_lqid,
   output wire [15:0] path_fold,        // fold of the history before this cycle's branch
   output wire        flush_window,     // allocations of this cycle are dropped
-  output wire        next_kill_valid,  // kill range of this cycle's flush, for units that register it
-  output wire [6:0]  next_kill_tail,
-  output reg         kill_valid,
+  output reg         kill_valid,       // kill range applied at the coming edge
   output reg  [6:0]  kill_first,
-  output reg  [6:0]  kill_tail
+  output wire [6:0]  kill_tail
 );
 
   // FLUSH PIPELINE
@@ -38,14 +36,33 @@ module lap_path_history (
 
   assign flush_window = flush_valid | restore;
 
-  // CHECKPOINT MACRO
+  // HISTORY
+  // A branch is registered first and shifted in during the next cycle, so that the branch and
+  // flush ports drive no wide select. history holds the history before the registered branch.
+  reg         branch_registered;
+  reg  [3:0]  branch_target;
   reg  [63:0] history;
+  wire [63:0] history_now = branch_registered ? {history[59:0], branch_target} : history;
+  wire        branch = br_valid & !flush_valid & reset_n;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      branch_registered <= 1'b0;
+    else
+      branch_registered <= branch;
+  end
+
+  always @(posedge clk) begin
+    if (br_valid)
+      branch_target <= br_target;
+  end
+
+  // CHECKPOINT MACRO
   // The restore shifts the oldest branch, checkpoint[63:60], out.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [63:0] checkpoint;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [63:0] base = restore ? {checkpoint[59:0], restore_target} : history;
-  wire        branch = br_valid & !flush_valid & reset_n;
+  wire [63:0] base = restore ? {checkpoint[59:0], restore_target} : history_now;
 
   lap_sram_64x64_1r1w u_checkpoint (
     .clk           (clk),
@@ -57,66 +74,69 @@ module lap_path_history (
     .write_data    (base)
   );
 
-  // HISTORY AND FOLD
-  wire [63:0] history_next = branch ? {base[59:0], br_target} : base;
-  reg  [15:0] fold;
-
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       history <= 64'd0;
-      fold <= 16'h0000;
-    end else if (branch | restore) begin
-      history <= history_next;
-      fold <= history_next[15:0] ^ history_next[31:16] ^ history_next[47:32] ^ history_next[63:48];
-    end
+    else if (branch_registered | restore)
+      history <= base;
   end
 
-  assign path_fold = fold;
+  assign path_fold = history_now[15:0] ^ history_now[31:16] ^ history_now[47:32] ^ history_now[63:48];
 
   // ALLOCATION TAIL
-  reg [6:0] tail;
-  // The four increments, and their compares with the flush index, run beside the choice of
-  // the youngest valid port.
-  reg [3:0] youngest;
-  reg [6:0] tail_after;
-  reg       flush_at_tail;             // the flush index equals the tail after this cycle
-  integer p;
+  // The allocations are registered first, each with the index after its own, and move the
+  // tail in the next cycle, so that tail_now is one choice between registers. tail holds the
+  // tail before the registered allocations, and a flush sets it at the edge after its own.
+  reg [3:0]  alloc_registered;
+  reg [27:0] alloc_registered_next;
+  reg [6:0]  tail;
+  reg [6:0]  tail_now;
+  integer    p;
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      alloc_registered <= 4'b0000;
+    else
+      alloc_registered <= alloc_valid;
+  end
+
+  always @(posedge clk) begin
+    for (p = 0; p < 4; p = p + 1)
+      if (alloc_valid[p])
+        alloc_registered_next[7*p +: 7] <= alloc_lqid[7*p +: 7] + 7'd1;
+  end
 
   always @(*) begin
-    tail_after = {7{!(|alloc_valid)}} & tail;
-    flush_at_tail = !(|alloc_valid) & (flush_lqid == tail);
-    for (p = 0; p < 4; p = p + 1) begin
-      youngest[p] = alloc_valid[p] & !(|(alloc_valid >> (p + 1)));
-      tail_after = tail_after | ({7{youngest[p]}} & (alloc_lqid[7*p +: 7] + 7'd1));
-      flush_at_tail = flush_at_tail | (youngest[p] & (flush_lqid == alloc_lqid[7*p +: 7] + 7'd1));
-    end
+    tail_now = tail;
+    for (p = 0; p < 4; p = p + 1)
+      if (alloc_registered[p])
+        tail_now = alloc_registered_next[7*p +: 7];
   end
 
   always @(posedge clk) begin
     if (!reset_n)
       tail <= 7'd0;
-    else if (flush_valid)
-      tail <= flush_lqid;
-    else if (|alloc_valid)
-      tail <= tail_after;
+    else if (restore)
+      tail <= kill_first;
+    else
+      tail <= tail_now;
   end
 
   // KILL RANGE FOR EDGE C+2
-  assign next_kill_valid = flush_valid & !flush_at_tail & reset_n;
-  assign next_kill_tail = tail_after;
-
+  // The range ends at the tail after the flush cycle's allocations, which tail_now gives in
+  // the next cycle. A range whose ends are equal is empty in every range test.
   always @(posedge clk) begin
     if (!reset_n)
       kill_valid <= 1'b0;
     else
-      kill_valid <= next_kill_valid;
+      kill_valid <= flush_valid;
   end
 
   always @(posedge clk) begin
-    if (flush_valid) begin
+    if (flush_valid)
       kill_first <= flush_lqid;
-      kill_tail <= tail_after;
-    end
   end
+
+  assign kill_tail = tail_now;
 
 endmodule

@@ -24,8 +24,13 @@ module lap_probe_arbiter #(
   output reg  [27:0]         accept_lqid,
   output reg  [179:0]        accept_address,
 
-  output wire [1:0]          probe_count,
-  output wire [2:0]          probe_drop_count
+  // PROBE ACCEPTED ON EACH PORT FOUR CYCLES BEFORE
+  output wire [1:0]          response_expect_valid,
+  output wire [3:0]          response_expect_pipe,
+  output wire [13:0]         response_expect_lqid,
+
+  output wire [1:0]          probe_events,
+  output wire [5:0]          probe_drop_events
 );
 
   localparam [2:0] LANE_COUNT = LANES[2:0];
@@ -171,19 +176,54 @@ module lap_probe_arbiter #(
     end
   end
 
-  // COUNTS
-  wire [3:0]       not_granted = offer & ~granted & ~offer_kill;
-  wire [1:0]       refused = probe_req_valid & ~probe_req_ready;
-  reg  [2:0]       drop_sum;
-  integer c;
+  // RESPONSE DELAY LINES
+  // Each probe port keeps the pipe and LQ index of its accepted probes for four cycles, so
+  // that the last stage holds the probe whose data is due at the port now.
+  reg [3:0]  line_valid [0:1];
+  reg [7:0]  line_pipe [0:1];
+  reg [27:0] line_lqid [0:1];
+  reg [1:0]  accept_pipe_number [0:1];
+  integer    n;
+  integer    m;
 
   always @(*) begin
-    drop_sum = {2'b00, refused[0]} + {2'b00, refused[1]};
-    for (c = 0; c < 4; c = c + 1)
-      drop_sum = drop_sum + {2'b00, not_granted[c]};
+    for (n = 0; n < 2; n = n + 1)
+      accept_pipe_number[n] = {accept_pipe[n][3] | accept_pipe[n][2], accept_pipe[n][3] | accept_pipe[n][1]};
   end
 
-  assign probe_count = {1'b0, accepted[0]} + {1'b0, accepted[1]};
-  assign probe_drop_count = drop_sum;
+  always @(posedge clk) begin
+    for (n = 0; n < 2; n = n + 1) begin
+      if (!reset_n)
+        line_valid[n] <= 4'b0000;
+      else
+        line_valid[n] <= {line_valid[n][2:0], accepted[n]};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (n = 0; n < 2; n = n + 1) begin
+      if (accepted[n]) begin
+        line_pipe[n][1:0] <= accept_pipe_number[n];
+        line_lqid[n][6:0] <= probe_req_lqid[7*n +: 7];
+      end
+      for (m = 1; m < 4; m = m + 1) begin
+        if (line_valid[n][m-1]) begin
+          line_pipe[n][2*m +: 2] <= line_pipe[n][2*m-2 +: 2];
+          line_lqid[n][7*m +: 7] <= line_lqid[n][7*m-7 +: 7];
+        end
+      end
+    end
+  end
+
+  assign response_expect_valid = {line_valid[1][3], line_valid[0][3]};
+  assign response_expect_pipe = {line_pipe[1][7:6], line_pipe[0][7:6]};
+  assign response_expect_lqid = {line_lqid[1][27:21], line_lqid[0][27:21]};
+
+  // EVENTS
+  wire [3:0] not_granted = offer & ~granted & ~offer_kill;
+  wire [1:0] refused = probe_req_valid & ~probe_req_ready;
+
+  assign probe_events = accepted;
+  assign probe_drop_events = {not_granted, refused};
 
 endmodule

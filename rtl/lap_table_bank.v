@@ -19,6 +19,7 @@ module lap_table_bank #(
   input  wire [TAG_BITS-1:0]   update_tag,
   input  wire [INPUT_BITS-1:0] update_input,
   input  wire [6:0]            update_lqid,
+  input  wire                  update_killed,     // the update's index is killed at the coming edge
   output wire                  update_drop,
   input  wire                  kill_valid,
   input  wire [6:0]            kill_first,
@@ -171,8 +172,9 @@ module lap_table_bank #(
   // UPDATE RULES
   // The entry that is reading applies its first input to the macro output. Each slot applies
   // its second input to its word, for the write of the oldest entry and before a merge takes
-  // the second input register.
-  wire        read_slot = reading[1];
+  // the second input register. The reading slot is registered when its read starts, since at
+  // most one slot reads at a time, so that the operand select comes straight from a flop.
+  reg         read_slot;
   wire [63:0] read_result;
   wire [63:0] slot_result0;
   wire [63:0] slot_result1;
@@ -235,8 +237,9 @@ module lap_table_bank #(
   assign write_word = slot_word[64*oldest +: 64];
 
   // FLUSH KILL
-  // An entry goes by its LQ index after this edge's merge, a new entry by the update's.
-  function in_flush_range;
+  // An entry goes by its LQ index after this edge's merge, a new entry by the update's. A
+  // range whose ends are equal does not wrap, so it comes out empty.
+  function automatic in_flush_range;
     input [6:0] index;
     input [6:0] first;
     input [6:0] tail;
@@ -247,8 +250,6 @@ module lap_table_bank #(
         in_flush_range = (index >= first) | (index < tail);
     end
   endfunction
-
-  wire update_killed = kill_valid & in_flush_range(update_lqid, kill_first, kill_tail);
 
   // NEXT QUEUE STATE
   wire [1:0] create_slot = {create & new_slot, create & ~new_slot};
@@ -329,6 +330,10 @@ module lap_table_bank #(
   end
 
   // REGISTERS
+  always @(posedge clk) begin
+    read_slot <= start_read[1];
+  end
+
   always @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= 2'b00;

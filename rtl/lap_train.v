@@ -30,6 +30,7 @@ module lap_train (
   output reg  [95:0]   lht_update_tag,
   output reg  [95:0]   lht_update_input,
   output reg  [55:0]   lht_update_lqid,
+  output reg  [7:0]    lht_update_killed,   // the update's index is killed at the coming edge
   input  wire [7:0]    lht_update_drop,
 
   // APT UPDATES AFTER T2
@@ -38,38 +39,63 @@ module lap_train (
   output reg  [239:0]  apt_update_tag,
   output reg  [719:0]  apt_update_input,
   output reg  [111:0]  apt_update_lqid,
+  output reg  [15:0]   apt_update_killed,
   input  wire [15:0]   apt_update_drop,
 
-  output wire [3:0]    train_drop_count
+  output wire [35:0]   train_drop_events
 );
 
   // FLUSH RANGE CHECK
-  wire kill_wrap = kill_first > kill_tail;
-
-  function automatic flushed;
+  // A range whose ends are equal does not wrap, so it comes out empty.
+  function automatic in_range;
     input [6:0] index;
+    input [6:0] first;
+    input [6:0] tail;
     begin
-      if (kill_wrap)
-        flushed = kill_valid & ((index >= kill_first) | (index < kill_tail));
+      if (first > tail)
+        in_range = (index >= first) | (index < tail);
       else
-        flushed = kill_valid & (index >= kill_first) & (index < kill_tail);
+        in_range = (index >= first) & (index < tail);
     end
   endfunction
 
   // T1 STAGE
+  // The kill of the T1 edge is applied to the stage in the next cycle, from a copy of that
+  // kill range, so that the training ports drive no range test.
   reg [3:0]   t1_valid;
   reg [27:0]  t1_lqid;
   reg [179:0] t1_addr;
   reg [159:0] t1_pc;
+  reg         t1_kill;                 // a kill range was applied at the T1 edge
+  reg [6:0]   t1_kill_first;
+  reg [6:0]   t1_kill_tail;
+  reg [3:0]   t1_live;
   integer p;
 
   always @(posedge clk) begin
-    for (p = 0; p < 4; p = p + 1) begin
-      if (!reset_n | walk_clear)
-        t1_valid[p] <= 1'b0;
-      else
-        t1_valid[p] <= train_valid[p] & !flushed(train_lqid[7*p +: 7]);
+    if (!reset_n | walk_clear)
+      t1_valid <= 4'b0000;
+    else
+      t1_valid <= train_valid;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n)
+      t1_kill <= 1'b0;
+    else
+      t1_kill <= kill_valid;
+  end
+
+  always @(posedge clk) begin
+    if (kill_valid) begin
+      t1_kill_first <= kill_first;
+      t1_kill_tail <= kill_tail;
     end
+  end
+
+  always @(*) begin
+    for (p = 0; p < 4; p = p + 1)
+      t1_live[p] = t1_valid[p] & !(t1_kill & in_range(t1_lqid[7*p +: 7], t1_kill_first, t1_kill_tail));
   end
 
   // The record index is registered decoded too, so that the 128:1 read is one AND-OR
@@ -109,8 +135,8 @@ module lap_train (
   endgenerate
 
   // WHOLE DROPS AT T2
-  wire [3:0] accepted = t1_valid & record_valid & {4{!walk_active}};
-  wire [3:0] whole_drop = t1_valid & ~accepted;
+  wire [3:0] accepted = t1_live & record_valid & {4{!walk_active}};
+  wire [3:0] whole_drop = t1_live & ~accepted;
 
   // T2 STAGE
   reg [31:0]  t2_lht_request;          // one-hot bank per port, zero when idle
@@ -125,7 +151,7 @@ module lap_train (
 
   always @(*) begin
     for (p = 0; p < 4; p = p + 1)
-      t2_enter[p] = accepted[p] & !flushed(t1_lqid[7*p +: 7]) & !walk_clear & reset_n;
+      t2_enter[p] = accepted[p] & !(kill_valid & in_range(t1_lqid[7*p +: 7], kill_first, kill_tail)) & !walk_clear & reset_n;
   end
 
   always @(posedge clk) begin
@@ -150,6 +176,16 @@ module lap_train (
     end
   end
 
+  // T2 KILL
+  // Each port tests its own index against the kill range, and a bank takes the test of the
+  // port it chooses, so that no range test follows the choice.
+  reg [3:0] t2_killed;
+
+  always @(*) begin
+    for (p = 0; p < 4; p = p + 1)
+      t2_killed[p] = kill_valid & in_range(t2_lqid[7*p +: 7], kill_first, kill_tail);
+  end
+
   // LOWEST PORT PER LHT BANK
   reg [3:0] lht_lost;
   integer b;
@@ -161,6 +197,7 @@ module lap_train (
     lht_update_tag = 96'd0;
     lht_update_input = 96'd0;
     lht_update_lqid = 56'd0;
+    lht_update_killed = 8'h00;
     for (b = 0; b < 8; b = b + 1) begin
       for (p = 3; p >= 0; p = p - 1) begin
         if (t2_lht_request[8*p + b]) begin
@@ -169,6 +206,7 @@ module lap_train (
           lht_update_tag[12*b +: 12] = t2_lht_tag[12*p +: 12];
           lht_update_input[12*b +: 12] = t2_addr[45*p +: 12];
           lht_update_lqid[7*b +: 7] = t2_lqid[7*p +: 7];
+          lht_update_killed[b] = t2_killed[p];
         end
       end
     end
@@ -188,6 +226,7 @@ module lap_train (
     apt_update_tag = 240'd0;
     apt_update_input = 720'd0;
     apt_update_lqid = 112'd0;
+    apt_update_killed = 16'h0000;
     for (b = 0; b < 16; b = b + 1) begin
       for (p = 3; p >= 0; p = p - 1) begin
         if (t2_apt_request[16*p + b]) begin
@@ -196,6 +235,7 @@ module lap_train (
           apt_update_tag[15*b +: 15] = t2_apt_tag[15*p +: 15];
           apt_update_input[45*b +: 45] = t2_addr[45*p +: 45];
           apt_update_lqid[7*b +: 7] = t2_lqid[7*p +: 7];
+          apt_update_killed[b] = t2_killed[p];
         end
       end
     end
@@ -206,23 +246,7 @@ module lap_train (
           apt_lost[p] = 1'b1;
   end
 
-  // DROP COUNT
-  // At most 4 whole drops and 8 lost updates meet at one edge, so 4 bits hold the sum.
-  wire [35:0] drops = {whole_drop, lht_lost, apt_lost, lht_update_drop, apt_update_drop};
-  reg  [1:0]  sum2 [0:17];
-  reg  [2:0]  sum4 [0:8];
-  reg  [3:0]  sum12 [0:2];
-  integer d;
-
-  always @(*) begin
-    for (d = 0; d < 18; d = d + 1)
-      sum2[d] = {1'b0, drops[2*d]} + {1'b0, drops[2*d+1]};
-    for (d = 0; d < 9; d = d + 1)
-      sum4[d] = {1'b0, sum2[2*d]} + {1'b0, sum2[2*d+1]};
-    for (d = 0; d < 3; d = d + 1)
-      sum12[d] = {1'b0, sum4[3*d]} + {1'b0, sum4[3*d+1]} + {1'b0, sum4[3*d+2]};
-  end
-
-  assign train_drop_count = sum12[0] + sum12[1] + sum12[2];
+  // DROP EVENTS
+  assign train_drop_events = {whole_drop, lht_lost, apt_lost, lht_update_drop, apt_update_drop};
 
 endmodule

@@ -26,11 +26,18 @@ module lap_vb_bank (
   reg [63:0] row_pending;
   reg [63:0] row_upper;         // LQ index bit 6 of the row's load
 
-  reg        check_valid;
-  reg        check_match;       // row valid with the same bit 6 after edge 1
-  reg [44:0] check_addr;
-  reg        check_bypass;      // row's data written at edge 1
+  reg        alloc_registered;  // allocation of the last cycle, cleared at this edge
+  reg [6:0]  alloc_registered_lqid;
 
+  reg        accept_registered; // acceptance at the last edge, not lost to an allocation or walk
+  reg [6:0]  accept_registered_lqid;
+
+  reg        check_valid;
+  reg [6:0]  check_lqid;
+  reg [44:0] check_addr;
+
+  reg        last_write;        // data macro written at the last edge
+  reg [5:0]  last_write_row;
   reg [63:0] bypass_data;
 
   reg        hit_register;
@@ -41,7 +48,7 @@ module lap_vb_bank (
 
   // CLOCK GATE
   wire gated_clk;
-  wire gate_enable = alloc_valid | accept_valid | response_valid | agu_valid | check_valid | hit_register | !reset_n | walk_clear;
+  wire gate_enable = alloc_valid | alloc_registered | accept_valid | accept_registered | response_valid | agu_valid | check_valid | hit_register | !reset_n | walk_clear;
 
   lap_clock_gate u_gate (
     .clk(clk),
@@ -50,31 +57,66 @@ module lap_vb_bank (
     .gated_clk(gated_clk)
   );
 
+  // ALLOCATION REGISTER
+  // The row is cleared one edge after the port, since the index has no time for its decode
+  // in cycle 0.
+  always @(posedge gated_clk) begin
+    if (!reset_n)
+      alloc_registered <= 1'b0;
+    else
+      alloc_registered <= alloc_valid;
+  end
+
+  always @(posedge gated_clk) begin
+    if (alloc_valid)
+      alloc_registered_lqid <= alloc_lqid;
+  end
+
+  // ACCEPTANCE REGISTER
+  // The late ready reaches only this register. The row flags show an acceptance from its edge
+  // on through the overlay below, and the stored flags take it at the next edge.
+  wire alloc_same_row = alloc_registered & (alloc_registered_lqid[5:0] == accept_lqid[5:0]);
+
+  always @(posedge gated_clk) begin
+    if (!reset_n)
+      accept_registered <= 1'b0;
+    else
+      accept_registered <= accept_valid & !alloc_same_row & !walk_clear;
+  end
+
+  always @(posedge gated_clk) begin
+    accept_registered_lqid <= accept_lqid;
+  end
+
+  // ROW FLAGS AFTER THE LAST EDGE
+  wire [63:0] accept_rows = {64{accept_registered}} & (64'd1 << accept_registered_lqid[5:0]);
+  wire [63:0] valid_now   = row_valid & ~accept_rows;
+  wire [63:0] pending_now = row_pending | accept_rows;
+  wire [63:0] upper_now   = (row_upper & ~accept_rows) | (accept_rows & {64{accept_registered_lqid[6]}});
+
   // RESPONSE WRITE
   // The row flags use each row's own match. The single write enable selects
   // the row first, so that response_valid comes last.
   wire [5:0]  response_row  = response_lqid[5:0];
-  wire [63:0] response_rows = {63'd0, response_valid} << response_row;
-  wire [63:0] upper_equal   = row_upper ^ {64{~response_lqid[6]}};
-  wire [63:0] data_rows     = response_rows & row_pending & upper_equal;
-  wire        data_write    = response_valid & row_pending[response_row] & upper_equal[response_row];
+  wire [63:0] response_rows = {64{response_valid}} & (64'd1 << response_row);
+  wire [63:0] upper_equal   = upper_now ^ {64{~response_lqid[6]}};
+  wire [63:0] data_rows     = response_rows & pending_now & upper_equal;
+  wire        data_write    = response_valid & pending_now[response_row] & upper_equal[response_row];
 
   // ROW FLAGS
   // Allocation wins over acceptance, and acceptance over data. The macros are
   // written regardless, since a row that lost its write is neither valid nor
   // pending afterwards.
-  wire [63:0] alloc_rows   = {63'd0, alloc_valid} << alloc_lqid[5:0];
-  wire [63:0] accept_rows  = {63'd0, accept_valid} << accept_lqid[5:0];
-  wire [63:0] alloc_upper  = alloc_rows & {64{alloc_lqid[6]}};
-  wire [63:0] accept_upper = accept_rows & ~alloc_rows & {64{accept_lqid[6]}};
+  wire [63:0] alloc_rows  = {64{alloc_registered}} & (64'd1 << alloc_registered_lqid[5:0]);
+  wire [63:0] alloc_upper = alloc_rows & {64{alloc_registered_lqid[6]}};
 
   always @(posedge gated_clk) begin
     if (!reset_n || walk_clear) begin
       row_valid <= 64'd0;
       row_pending <= 64'd0;
     end else begin
-      row_valid <= (row_valid | data_rows) & ~alloc_rows & ~accept_rows;
-      row_pending <= ((row_pending & ~data_rows) | accept_rows) & ~alloc_rows;
+      row_valid <= (valid_now | data_rows) & ~alloc_rows;
+      row_pending <= pending_now & ~data_rows & ~alloc_rows;
     end
   end
 
@@ -82,7 +124,7 @@ module lap_vb_bank (
     if (!reset_n)
       row_upper <= 64'd0;
     else
-      row_upper <= (row_upper & ~alloc_rows & ~accept_rows) | alloc_upper | accept_upper;
+      row_upper <= (upper_now & ~alloc_rows) | alloc_upper;
   end
 
   // MACROS
@@ -107,33 +149,17 @@ module lap_vb_bank (
     .write_data(response_data)
   );
 
-  // AGU ROW STATE
-  // The row's flags after edge 1 are formed in cycle 0 from its flags now and
-  // the updates of this edge, so that cycle 1 holds only the address compare.
-  // A response for the same LQ index writes the row at edge 1 exactly when the
-  // row is pending with that bit 6, so the late response needs no row select.
-  wire [5:0] agu_row       = agu_lqid[5:0];
-  wire       upper_same    = row_upper[agu_row] == agu_lqid[6];
-  wire       alloc_same    = alloc_valid & (alloc_lqid[5:0] == agu_row);
-  wire       accept_same   = accept_valid & (accept_lqid[5:0] == agu_row);
-  wire       stays_valid   = row_valid[agu_row] & upper_same;
-  wire       becomes_valid = response_valid & (response_lqid == agu_lqid) & row_pending[agu_row] & upper_same;
-  wire       match_next    = (stays_valid | becomes_valid) & !alloc_same & !accept_same & !walk_clear;
-
+  // AGU CHECK REGISTERS
+  // Index and address load without an enable, to keep agu_valid light.
   always @(posedge gated_clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       check_valid <= 1'b0;
-      check_match <= 1'b0;
-      check_bypass <= 1'b0;
-    end else begin
+    else
       check_valid <= agu_valid;
-      check_match <= match_next;
-      check_bypass <= becomes_valid;
-    end
   end
 
-  // The address loads without an enable, to keep agu_valid light.
   always @(posedge gated_clk) begin
+    check_lqid <= agu_lqid;
     check_addr <= agu_addr;
   end
 
@@ -141,11 +167,25 @@ module lap_vb_bank (
   // The macro read of a row written at the same edge is undefined, so the
   // check takes that word from here.
   always @(posedge gated_clk) begin
-    if (response_valid)
+    if (!reset_n)
+      last_write <= 1'b0;
+    else
+      last_write <= data_write;
+  end
+
+  always @(posedge gated_clk) begin
+    if (response_valid) begin
+      last_write_row <= response_row;
       bypass_data <= response_data;
+    end
   end
 
   // COMPARE
+  // The row flags already hold their values after edge 1, so the row is selected in cycle 1
+  // from the registered index.
+  wire [5:0]  check_row     = check_lqid[5:0];
+  wire        check_match   = valid_now[check_row] & (upper_now[check_row] == check_lqid[6]);
+  wire        check_bypass  = last_write & (last_write_row == check_row);
   wire        address_equal = stored_addr_word[44:0] == check_addr;
   wire        hit           = check_valid & check_match & address_equal & forward_enable;
   wire [63:0] check_data    = check_bypass ? bypass_data : stored_data;

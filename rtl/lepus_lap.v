@@ -107,14 +107,14 @@ module lepus_lap #(
   wire [7:0]   walk_row;
   wire         walk_clear;
   wire [287:0] counters;
-  wire [2:0]   lookup_count;
-  wire [2:0]   lane_drop_count;
-  wire [3:0]   bank_drop_count;
-  wire [1:0]   probe_count;
-  wire [2:0]   probe_drop_count;
-  wire [2:0]   hit_count;
-  wire [2:0]   mismatch_count;
-  wire [3:0]   train_drop_count;
+  wire [3:0]   lookup_events;
+  wire [3:0]   lane_drop_events;
+  wire [7:0]   bank_drop_events;
+  wire [1:0]   probe_events;
+  wire [5:0]   probe_drop_events;
+  wire [3:0]   hit_events;
+  wire [3:0]   mismatch_events;
+  wire [35:0]  train_drop_events;
   wire [7:0]   flush_kill_count;
 
   lap_control u_control (
@@ -136,14 +136,14 @@ module lepus_lap #(
     .walk_active            (walk_active),
     .walk_row               (walk_row),
     .walk_clear             (walk_clear),
-    .lookup_count           (lookup_count),
-    .lane_drop_count        (lane_drop_count),
-    .bank_drop_count        (bank_drop_count),
-    .probe_count            (probe_count),
-    .probe_drop_count       (probe_drop_count),
-    .hit_count              (hit_count),
-    .mismatch_count         (mismatch_count),
-    .train_drop_count       (train_drop_count),
+    .lookup_events          (lookup_events),
+    .lane_drop_events       (lane_drop_events),
+    .bank_drop_events       (bank_drop_events),
+    .probe_events           (probe_events),
+    .probe_drop_events      (probe_drop_events),
+    .hit_events             (hit_events),
+    .mismatch_events        (mismatch_events),
+    .train_drop_events      (train_drop_events),
     .flush_kill_count       (flush_kill_count),
     .counters               (counters)
   );
@@ -183,8 +183,6 @@ module lepus_lap #(
   // PATH HISTORY AND FLUSH
   wire [15:0] path_fold;
   wire        flush_window;
-  wire        next_kill_valid;
-  wire [6:0]  next_kill_tail;
   wire        kill_valid;
   wire [6:0]  kill_first;
   wire [6:0]  kill_tail;
@@ -202,9 +200,7 @@ module lepus_lap #(
     .alloc_valid  (alloc_valid),
     .alloc_lqid   (alloc_lqid),
     .path_fold    (path_fold),
-    .flush_window    (flush_window),
-    .next_kill_valid (next_kill_valid),
-    .next_kill_tail  (next_kill_tail),
+    .flush_window (flush_window),
     .kill_valid   (kill_valid),
     .kill_first   (kill_first),
     .kill_tail    (kill_tail)
@@ -269,8 +265,8 @@ module lepus_lap #(
   wire [3:0]       port_lane = port_picked & {4{lane_open}};
   wire [3:0]       port_dropped = alloc_valid & ~port_lane & {4{predict_enable}};
 
-  assign lookup_count = {2'b00, port_lane[0]} + {2'b00, port_lane[1]} + {2'b00, port_lane[2]} + {2'b00, port_lane[3]};
-  assign lane_drop_count = {2'b00, port_dropped[0]} + {2'b00, port_dropped[1]} + {2'b00, port_dropped[2]} + {2'b00, port_dropped[3]};
+  assign lookup_events = port_lane;
+  assign lane_drop_events = port_dropped;
 
   // LANES
   wire [8*LANES-1:0]  lane_lht_request;
@@ -335,18 +331,18 @@ module lepus_lap #(
     end
   endgenerate
 
-  // BANK DROP COUNT
-  wire [3:0] lane_drops_wide [0:LANES];
-
-  assign lane_drops_wide[0] = 4'd0;
-
+  // BANK DROP EVENTS
   generate
-    for (k = 0; k < LANES; k = k + 1) begin : bank_drop
-      assign lane_drops_wide[k+1] = lane_drops_wide[k] + {3'b000, lane_lht_drop[k]} + {3'b000, lane_apt_drop[k]};
+    for (k = 0; k < 4; k = k + 1) begin : bank_drop
+      if (k < LANES) begin : present
+        assign bank_drop_events[k] = lane_lht_drop[k];
+        assign bank_drop_events[4+k] = lane_apt_drop[k];
+      end else begin : absent
+        assign bank_drop_events[k] = 1'b0;
+        assign bank_drop_events[4+k] = 1'b0;
+      end
     end
   endgenerate
-
-  assign bank_drop_count = lane_drops_wide[LANES];
 
   // TRAINING
   wire [511:0] record_select;
@@ -360,12 +356,14 @@ module lepus_lap #(
   wire [95:0]  lht_update_tag;
   wire [95:0]  lht_update_input;
   wire [55:0]  lht_update_lqid;
+  wire [7:0]   lht_update_killed;
   wire [7:0]   lht_update_drop;
   wire [15:0]  apt_update_valid;
   wire [127:0] apt_update_row;
   wire [239:0] apt_update_tag;
   wire [719:0] apt_update_input;
   wire [111:0] apt_update_lqid;
+  wire [15:0]  apt_update_killed;
   wire [15:0]  apt_update_drop;
 
   lap_train u_train (
@@ -391,14 +389,16 @@ module lepus_lap #(
     .lht_update_tag   (lht_update_tag),
     .lht_update_input (lht_update_input),
     .lht_update_lqid  (lht_update_lqid),
+    .lht_update_killed (lht_update_killed),
     .lht_update_drop  (lht_update_drop),
     .apt_update_valid (apt_update_valid),
     .apt_update_row   (apt_update_row),
     .apt_update_tag   (apt_update_tag),
     .apt_update_input (apt_update_input),
     .apt_update_lqid  (apt_update_lqid),
+    .apt_update_killed (apt_update_killed),
     .apt_update_drop  (apt_update_drop),
-    .train_drop_count (train_drop_count)
+    .train_drop_events (train_drop_events)
   );
 
   // LHT BANKS
@@ -442,6 +442,7 @@ module lepus_lap #(
         .update_tag   (lht_update_tag[12*b +: 12]),
         .update_input (lht_update_input[12*b +: 12]),
         .update_lqid  (lht_update_lqid[7*b +: 7]),
+        .update_killed (lht_update_killed[b]),
         .update_drop  (lht_update_drop[b]),
         .kill_valid   (kill_valid),
         .kill_first   (kill_first),
@@ -492,6 +493,7 @@ module lepus_lap #(
         .update_tag   (apt_update_tag[15*b +: 15]),
         .update_input (apt_update_input[45*b +: 45]),
         .update_lqid  (apt_update_lqid[7*b +: 7]),
+        .update_killed (apt_update_killed[b]),
         .update_drop  (apt_update_drop[b]),
         .kill_valid   (kill_valid),
         .kill_first   (kill_first),
@@ -521,8 +523,6 @@ module lepus_lap #(
   endgenerate
 
   // IN-FLIGHT RECORDS
-  wire [3:0]  response_port;
-
   lap_inflight #(
     .LANES (LANES)
   ) u_inflight (
@@ -539,25 +539,25 @@ module lepus_lap #(
     .apt_write_lqid   (record_lqid),
     .apt_write_bank   (record_apt_bank),
     .apt_write_row    (record_apt_row),
-    .flush_valid      (flush_valid),
-    .next_kill_valid  (next_kill_valid),
-    .next_kill_first  (flush_lqid),
-    .next_kill_tail   (next_kill_tail),
+    .kill_valid       (kill_valid),
+    .kill_first       (kill_first),
+    .kill_tail        (kill_tail),
     .flush_kill_count (flush_kill_count),
     .train_select     (record_select),
     .train_valid      (record_read_valid),
     .train_context    (record_read_context),
     .train_apt_valid  (record_read_apt_valid),
     .train_apt_bank   (record_read_apt_bank),
-    .train_apt_row    (record_read_apt_row),
-    .response_lqid    (probe_rsp_lqid),
-    .response_port    (response_port)
+    .train_apt_row    (record_read_apt_row)
   );
 
   // PROBE ARBITRATION
   wire [3:0]   accept_valid;
   wire [27:0]  accept_lqid;
   wire [179:0] accept_address;
+  wire [1:0]   response_expect_valid;
+  wire [3:0]   response_expect_pipe;
+  wire [13:0]  response_expect_lqid;
 
   lap_probe_arbiter #(
     .LANES (LANES)
@@ -577,37 +577,33 @@ module lepus_lap #(
     .accept_valid      (accept_valid),
     .accept_lqid       (accept_lqid),
     .accept_address    (accept_address),
-    .probe_count       (probe_count),
-    .probe_drop_count  (probe_drop_count)
+    .response_expect_valid (response_expect_valid),
+    .response_expect_pipe  (response_expect_pipe),
+    .response_expect_lqid  (response_expect_lqid),
+    .probe_events      (probe_events),
+    .probe_drop_events (probe_drop_events)
   );
 
   // PROBE RESPONSE REGISTERS
-  // The record's port is looked up in the cycle at the port, and the response is steered to its
-  // value-buffer bank before the register, since the bank's data-macro write enable has no time
-  // for the lookup after it. An allocation of the same LQ index in that cycle writes the port
-  // that the next cycle would read, so it takes the place of the record's. The steered index
-  // loads at every edge, since an enable this late would not meet a clock gate.
-  reg [3:0]   response_port_next;
+  // A response pairs with the probe accepted on its port four cycles before and is steered to
+  // that probe's value-buffer bank before the register. A bank takes port 0 when the delay
+  // line of port 0 names it, so that the choice and the index come from registers.
+  reg [1:0]   response_match;
   reg [3:0]   bank_valid_next;
   reg [3:0]   bank_second_next;
   integer     r;
   integer     a;
 
   always @(*) begin
-    for (r = 0; r < 2; r = r + 1) begin
-      response_port_next[2*r +: 2] = response_port[2*r +: 2];
-      for (a = 0; a < 4; a = a + 1)
-        if (alloc_valid[a] && alloc_lqid[7*a +: 7] == probe_rsp_lqid[7*r +: 7])
-          response_port_next[2*r +: 2] = a[1:0];
-    end
+    for (r = 0; r < 2; r = r + 1)
+      response_match[r] = probe_rsp_valid[r] & response_expect_valid[r] & (probe_rsp_lqid[7*r +: 7] == response_expect_lqid[7*r +: 7]);
     for (a = 0; a < 4; a = a + 1) begin
-      bank_valid_next[a] = (probe_rsp_valid[0] & response_port_next[1:0] == a[1:0]) |
-                           (probe_rsp_valid[1] & response_port_next[3:2] == a[1:0]);
-      bank_second_next[a] = !(probe_rsp_valid[0] & response_port_next[1:0] == a[1:0]);
+      bank_second_next[a] = !(response_expect_valid[0] & response_expect_pipe[1:0] == a[1:0]);
+      bank_valid_next[a] = bank_second_next[a] ? response_match[1] & response_expect_pipe[3:2] == a[1:0] : response_match[0];
     end
   end
 
-  reg [3:0]   response_valid;          // per value-buffer bank, port 0 first
+  reg [3:0]   response_valid;          // per value-buffer bank
   reg [3:0]   response_second;         // bank takes probe port 1
   reg [27:0]  response_lqid;
   reg [127:0] response_data;
@@ -622,7 +618,7 @@ module lepus_lap #(
   always @(posedge clk) begin
     for (a = 0; a < 4; a = a + 1) begin
       response_second[a] <= bank_second_next[a];
-      response_lqid[7*a +: 7] <= bank_second_next[a] ? probe_rsp_lqid[13:7] : probe_rsp_lqid[6:0];
+      response_lqid[7*a +: 7] <= bank_second_next[a] ? response_expect_lqid[13:7] : response_expect_lqid[6:0];
     end
     if (probe_rsp_valid[0])
       response_data[63:0] <= probe_rsp_data[63:0];
@@ -631,8 +627,6 @@ module lepus_lap #(
   end
 
   // VALUE BUFFER BANKS
-  wire [3:0] hit_event;
-  wire [3:0] mismatch_event;
 
   generate
     for (p = 0; p < 4; p = p + 1) begin : vb
@@ -655,13 +649,11 @@ module lepus_lap #(
         .walk_clear     (walk_clear),
         .fwd_hit        (fwd_hit[p]),
         .fwd_data       (fwd_data[64*p +: 64]),
-        .hit_event      (hit_event[p]),
-        .mismatch_event (mismatch_event[p])
+        .hit_event      (hit_events[p]),
+        .mismatch_event (mismatch_events[p])
       );
     end
   endgenerate
 
-  assign hit_count = {2'b00, hit_event[0]} + {2'b00, hit_event[1]} + {2'b00, hit_event[2]} + {2'b00, hit_event[3]};
-  assign mismatch_count = {2'b00, mismatch_event[0]} + {2'b00, mismatch_event[1]} + {2'b00, mismatch_event[2]} + {2'b00, mismatch_event[3]};
 
 endmodule
