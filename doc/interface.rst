@@ -315,7 +315,8 @@ copies, updated at every ``clk`` edge, so a write performed at an AXI edge
 takes effect in the core from the next ``clk`` edge on. A cleared predict
 enable keeps allocations out of the lanes without counting them. A cleared
 probe enable makes no prediction a probe candidate. A cleared forward
-enable keeps ``fwd_hit`` low. Training goes on in every case.
+enable keeps ``fwd_hit`` low. Training goes on for every load that took a
+lane, so a load allocated while predict enable is cleared is not trained.
 
 The counters live in the core domain, are 32 bits wide, wrap, and are
 cleared only by the core reset. Each counts its events at the edge named in
