@@ -38,6 +38,9 @@ check-floorplan: $(BUILD)/flow/place.def
 # CONTINUOUS INTEGRATION
 CI_STEPS ?= function place early check-floorplan equivalence
 
+# The flow in CI stops at placement until the design routes, so the proof
+# takes the placed netlist.
+ci: export EQUIVALENCE_STAGE = 8_detail_place
 ci:
 	python3 scripts/run_steps.py $(CI_STEPS)
 

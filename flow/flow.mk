@@ -127,3 +127,9 @@ place: $(FLOW_DIR)/place.def $(FLOW_DIR)/reports/timing_SS.txt $(FLOW_DIR)/repor
 finish: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png $(CLOCK_REPORTS)
 
 SIGNOFF_INPUTS += $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(CLOCK_REPORTS)
+
+# PICTURE FOR THE README
+# A small copy of the placed picture, scaled down after drawing, because the
+# viewer leaves out cells that would be smaller than a pixel.
+doc/layout.png: $(FLOW_DIR)/placed.png
+	convert $< -resize 640x -colors 64 $@

@@ -49,6 +49,40 @@ module lepus_lap_tb;
   logic [11:0]  s_axi_araddr = '0;
   logic         s_axi_rready = 1'b0;
 
+  // VALUES ON THE DUT PINS
+  // The class writes the inputs above, and the clock process copies them
+  // here before each rising edge. Verilator does not re-evaluate logic whose
+  // only inputs are written from a class method, so the DUT reads only these.
+  logic [3:0] pin_alloc_valid = '0;
+  logic [191:0] pin_alloc_pc = '0;
+  logic [27:0] pin_alloc_lqid = '0;
+  logic  pin_br_valid = '0;
+  logic [5:0] pin_br_tag = '0;
+  logic [3:0] pin_br_target = '0;
+  logic  pin_flush_valid = '0;
+  logic [5:0] pin_flush_tag = '0;
+  logic [6:0] pin_flush_lqid = '0;
+  logic [3:0] pin_flush_target = '0;
+  logic [1:0] pin_probe_req_ready = '0;
+  logic [1:0] pin_probe_rsp_valid = '0;
+  logic [13:0] pin_probe_rsp_lqid = '0;
+  logic [127:0] pin_probe_rsp_data = '0;
+  logic [3:0] pin_agu_valid = '0;
+  logic [179:0] pin_agu_addr = '0;
+  logic [27:0] pin_agu_lqid = '0;
+  logic [3:0] pin_train_valid = '0;
+  logic [27:0] pin_train_lqid = '0;
+  logic [179:0] pin_train_addr = '0;
+  logic [159:0] pin_train_pc = '0;
+  logic  pin_s_axi_awvalid = '0;
+  logic [11:0] pin_s_axi_awaddr = '0;
+  logic  pin_s_axi_wvalid = '0;
+  logic [31:0] pin_s_axi_wdata = '0;
+  logic [3:0] pin_s_axi_wstrb = '0;
+  logic  pin_s_axi_bready = '0;
+  logic  pin_s_axi_arvalid = '0;
+  logic [11:0] pin_s_axi_araddr = '0;
+  logic  pin_s_axi_rready = '0;
   // DUT OUTPUTS
   logic [1:0]   dut_probe_req_valid;
   logic [89:0]  dut_probe_req_addr;
@@ -85,47 +119,47 @@ module lepus_lap_tb;
     .rst_n           (rst_n),
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_n),
-    .alloc_valid     (alloc_valid),
-    .alloc_pc        (alloc_pc),
-    .alloc_lqid      (alloc_lqid),
-    .br_valid        (br_valid),
-    .br_tag          (br_tag),
-    .br_target       (br_target),
-    .flush_valid     (flush_valid),
-    .flush_tag       (flush_tag),
-    .flush_lqid      (flush_lqid),
-    .flush_target    (flush_target),
+    .alloc_valid     (pin_alloc_valid),
+    .alloc_pc        (pin_alloc_pc),
+    .alloc_lqid      (pin_alloc_lqid),
+    .br_valid        (pin_br_valid),
+    .br_tag          (pin_br_tag),
+    .br_target       (pin_br_target),
+    .flush_valid     (pin_flush_valid),
+    .flush_tag       (pin_flush_tag),
+    .flush_lqid      (pin_flush_lqid),
+    .flush_target    (pin_flush_target),
     .probe_req_valid (dut_probe_req_valid),
     .probe_req_addr  (dut_probe_req_addr),
     .probe_req_lqid  (dut_probe_req_lqid),
-    .probe_req_ready (probe_req_ready),
-    .probe_rsp_valid (probe_rsp_valid),
-    .probe_rsp_lqid  (probe_rsp_lqid),
-    .probe_rsp_data  (probe_rsp_data),
-    .agu_valid       (agu_valid),
-    .agu_addr        (agu_addr),
-    .agu_lqid        (agu_lqid),
+    .probe_req_ready (pin_probe_req_ready),
+    .probe_rsp_valid (pin_probe_rsp_valid),
+    .probe_rsp_lqid  (pin_probe_rsp_lqid),
+    .probe_rsp_data  (pin_probe_rsp_data),
+    .agu_valid       (pin_agu_valid),
+    .agu_addr        (pin_agu_addr),
+    .agu_lqid        (pin_agu_lqid),
     .fwd_hit         (dut_fwd_hit),
     .fwd_data        (dut_fwd_data),
-    .train_valid     (train_valid),
-    .train_lqid      (train_lqid),
-    .train_addr      (train_addr),
-    .train_pc        (train_pc),
-    .s_axi_awvalid   (s_axi_awvalid),
+    .train_valid     (pin_train_valid),
+    .train_lqid      (pin_train_lqid),
+    .train_addr      (pin_train_addr),
+    .train_pc        (pin_train_pc),
+    .s_axi_awvalid   (pin_s_axi_awvalid),
     .s_axi_awready   (dut_s_axi_awready),
-    .s_axi_awaddr    (s_axi_awaddr),
-    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_awaddr    (pin_s_axi_awaddr),
+    .s_axi_wvalid    (pin_s_axi_wvalid),
     .s_axi_wready    (dut_s_axi_wready),
-    .s_axi_wdata     (s_axi_wdata),
-    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wdata     (pin_s_axi_wdata),
+    .s_axi_wstrb     (pin_s_axi_wstrb),
     .s_axi_bvalid    (dut_s_axi_bvalid),
-    .s_axi_bready    (s_axi_bready),
+    .s_axi_bready    (pin_s_axi_bready),
     .s_axi_bresp     (dut_s_axi_bresp),
-    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_arvalid   (pin_s_axi_arvalid),
     .s_axi_arready   (dut_s_axi_arready),
-    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_araddr    (pin_s_axi_araddr),
     .s_axi_rvalid    (dut_s_axi_rvalid),
-    .s_axi_rready    (s_axi_rready),
+    .s_axi_rready    (pin_s_axi_rready),
     .s_axi_rdata     (dut_s_axi_rdata),
     .s_axi_rresp     (dut_s_axi_rresp),
     .scan_in         (16'h0000),
@@ -2275,7 +2309,38 @@ module lepus_lap_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high = period_ns / 2.0;
     forever begin
-      #(period_ns - high);
+      #((period_ns - high) / 2.0);
+      pin_alloc_valid = alloc_valid;
+      pin_alloc_pc = alloc_pc;
+      pin_alloc_lqid = alloc_lqid;
+      pin_br_valid = br_valid;
+      pin_br_tag = br_tag;
+      pin_br_target = br_target;
+      pin_flush_valid = flush_valid;
+      pin_flush_tag = flush_tag;
+      pin_flush_lqid = flush_lqid;
+      pin_flush_target = flush_target;
+      pin_probe_req_ready = probe_req_ready;
+      pin_probe_rsp_valid = probe_rsp_valid;
+      pin_probe_rsp_lqid = probe_rsp_lqid;
+      pin_probe_rsp_data = probe_rsp_data;
+      pin_agu_valid = agu_valid;
+      pin_agu_addr = agu_addr;
+      pin_agu_lqid = agu_lqid;
+      pin_train_valid = train_valid;
+      pin_train_lqid = train_lqid;
+      pin_train_addr = train_addr;
+      pin_train_pc = train_pc;
+      pin_s_axi_awvalid = s_axi_awvalid;
+      pin_s_axi_awaddr = s_axi_awaddr;
+      pin_s_axi_wvalid = s_axi_wvalid;
+      pin_s_axi_wdata = s_axi_wdata;
+      pin_s_axi_wstrb = s_axi_wstrb;
+      pin_s_axi_bready = s_axi_bready;
+      pin_s_axi_arvalid = s_axi_arvalid;
+      pin_s_axi_araddr = s_axi_araddr;
+      pin_s_axi_rready = s_axi_rready;
+      #((period_ns - high) / 2.0);
       axi_clk = !axi_clk;
       clk = 1'b1;
       #(high);
