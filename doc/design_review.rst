@@ -24,7 +24,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - serious
      - The in-flight record keeps the load's 16-bit context from E1, and
        training rehashes with it.
-     - ``test=training``: a load trained after several branches trains the
+     - ``test=review``: a load trained after several branches trains the
        row it was looked up in.
    * - 2
      - APT confidence was judged by the AGU match, which exists only for
@@ -34,8 +34,8 @@ test or run that covers it. Bench runs are named by their plusargs
        of the predicted address for this. We read the APT entry in a
        read-modify-write instead (case 18), so training compares the full
        stored address.
-     - ``test=training``: a repeating address pattern becomes confident and
-       probes within the stated number of occurrences.
+     - ``test=review``: a repeating address pattern of period three probes
+       from its 14th occurrence on.
    * - 3
      - A probe queue delayed candidates past cycle 7, after the load's AGU
        check.
@@ -65,8 +65,7 @@ test or run that covers it. Bench runs are named by their plusargs
        and each group's enable includes them, so the group clock runs from
        the next edge on. A hit needs the row's valid flop. The plan's
        same-cycle port valid in the root enable could not meet timing.
-     - ``test=idle_start``: one allocation and one AGU check after at least
-       ten idle cycles.
+     - ``test=review``: one allocation and one AGU check after idle cycles.
    * - 6
      - An invalidate toggle flipped under a reset of one domain, and a walk
        raced queued training.
@@ -74,17 +73,16 @@ test or run that covers it. Bench runs are named by their plusargs
      - Level request and acknowledge, each reset clearing only its own
        side, the core reset starting a walk, and the walk emptying queues,
        records and lanes at its first edge.
-     - ``test=axi``, ``test=reset_core``, ``test=reset_axi``: each reset
-       alone before, during and after a walk, and a walk started with full
-       write queues.
+     - ``test=axi`` and ``test=reset``: each reset alone before, during and
+       after a walk, and a walk started with full write queues.
    * - 7
      - LHT bandwidth did not close: four read-modify-write updates need
        more bank cycles than four lookups leave.
      - serious
      - A training read shares a lookup's read of its row, updates to one
        row merge in the queue, and a full queue wins over a lookup.
-     - ``test=training``: single-load loop; ``test=workload`` reports the
-       drop counters.
+     - ``test=open``: single-load loop; ``test=workload`` reports the drop
+       counters.
    * - 8
      - The sketched floorplan overran the outline once pin edges, channels
        and halos were counted.
@@ -97,13 +95,14 @@ test or run that covers it. Bench runs are named by their plusargs
      - Two loads with equal deltas shared an APT entry.
      - minor
      - The APT tag hashes the PC with the context.
-     - ``test=training``: two constant-address loads in one loop.
+     - ``test=review``: two constant-address loads in one loop, with a branch
+       between them.
    * - 10
      - The APT hash at E4 used the live history, which could hold younger
        branches.
      - minor
      - Each lane carries its own context from E1.
-     - ``test=training``: a branch in the cycle after an allocation.
+     - ``test=review``: a branch in the cycle after an allocation.
    * - 11
      - A flush did not kill loads already in the lanes.
      - minor
@@ -113,7 +112,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - A flush whose first index equals the allocation tail was ambiguous.
      - minor
      - The LQ holds at most 127 loads, so that flush kills nothing.
-     - ``test=flush``: a flush of zero loads.
+     - ``test=review`` and ``test=flush``: a flush of zero loads.
    * - 13
      - The AGU budget was stated as 503 ps.
      - minor
@@ -133,26 +132,26 @@ test or run that covers it. Bench runs are named by their plusargs
      - The forwarded word is a prediction: the load/store unit tracks
        accepted probes and ignores a hit whose line was written after the
        probe, as the Lepus-LAP Interface states.
-     - ``test=store_window``: the bench's load/store model rejects the
-       stale hit.
+     - ``test=open``: the bench's load/store model rejects the stale hit.
    * - 16
      - Root clock gates opened only by traffic stayed closed through reset
        and an idle invalidate, so tables were not cleared.
      - serious
      - Every group's enable includes the synchronized reset and the walk.
-     - ``test=idle_start``: reset and invalidate with every port idle.
+     - ``test=open``: a core reset and an invalidate with every port idle,
+       after which a load first probes at its 8th occurrence again.
    * - 17
      - In a single-load loop a lookup wins the LHT bank every cycle, so the
        merged update never writes.
      - serious
      - Each queue entry has an age, and at 8 cycles its read or write wins
        the bank and that cycle's lookups are dropped.
-     - ``test=training``: single-load loop at one iteration a cycle becomes
-       confident.
+     - ``test=open``: single-load loop at one iteration a cycle becomes
+       confident and probes at least every second cycle.
    * - 18
      - The late replacement rule needs the stored tag, address and
        confidence of the APT entry, which a plain write does not have.
      - serious
      - The APT update is a read-modify-write through the same queue as the
        LHT, with the rule in ``lap_apt_update`` beside each bank.
-     - ``test=training`` and ``test=workload``, and the late change itself.
+     - ``test=review`` and ``test=workload``, and the late change itself.

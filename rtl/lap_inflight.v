@@ -75,7 +75,7 @@ module lap_inflight #(
 
   lap_clock_gate u_gate (
     .clk         (clk),
-    .enable      ((|alloc_valid) | (|e1_valid) | (|apt_write) | kill_valid | kill_counting | walk_active | walk_clear | !reset_n),
+    .enable      ((|e1_valid) | (|apt_write) | kill_valid | kill_counting | walk_active | walk_clear | !reset_n),
     .test_enable (test_enable),
     .gated_clk   (table_clk)
   );
@@ -83,19 +83,20 @@ module lap_inflight #(
   // E1 ALLOCATION REGISTERS
   // The record write waits for E2, since the LQ index has no time for its decode in cycle 0.
   // A walk that begins at E1 leaves these registers alone, so the record is written at E2.
+  // They capture the allocation ports on the free clock and enable the table gate.
   reg [3:0]  e1_lane;
   reg [27:0] e1_lqid;
   reg [63:0] e1_context;
   integer    q;
 
-  always @(posedge table_clk) begin
+  always @(posedge clk) begin
     if (!reset_n)
       e1_valid <= 4'b0000;
     else
       e1_valid <= alloc_valid;
   end
 
-  always @(posedge table_clk) begin
+  always @(posedge clk) begin
     for (q = 0; q < 4; q = q + 1) begin
       if (alloc_valid[q]) begin
         e1_lane[q] <= alloc_lane[q];

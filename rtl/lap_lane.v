@@ -63,6 +63,8 @@ module lap_lane (
   endfunction
 
   // LANE CLOCK GATE
+  // The E1 registers capture the allocation port on the free clock, so that the gate is
+  // enabled from registers only.
   reg  e1_valid;
   reg  e2_valid;
   reg  e3_valid;
@@ -74,7 +76,7 @@ module lap_lane (
 
   lap_clock_gate u_gate (
     .clk         (clk),
-    .enable      (alloc_valid | activity | !reset_n | walk_active | walk_clear),
+    .enable      (activity | !reset_n | walk_active | walk_clear),
     .test_enable (test_enable),
     .gated_clk   (lane_clk)
   );
@@ -106,7 +108,7 @@ module lap_lane (
   reg [11:0] e1_lht_tag;
   reg [14:0] e1_apt_tag;
 
-  always @(posedge lane_clk) begin
+  always @(posedge clk) begin
     if (!reset_n | walk_clear) begin
       e1_valid <= 1'b0;
       e1_request <= 8'h00;
@@ -116,7 +118,7 @@ module lap_lane (
     end
   end
 
-  always @(posedge lane_clk) begin
+  always @(posedge clk) begin
     if (alloc_valid) begin
       e1_lqid <= alloc_lqid;
       e1_port <= alloc_port;

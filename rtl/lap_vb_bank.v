@@ -47,8 +47,10 @@ module lap_vb_bank (
   wire [63:0] stored_data;
 
   // CLOCK GATE
+  // The allocation, acceptance and AGU registers and both macros run on the free clock, so
+  // that the gate is enabled from registers only.
   wire gated_clk;
-  wire gate_enable = alloc_valid | alloc_registered | accept_valid | accept_registered | response_valid | agu_valid | check_valid | hit_register | !reset_n | walk_clear;
+  wire gate_enable = alloc_registered | accept_registered | response_valid | check_valid | last_write | hit_register | !reset_n | walk_clear;
 
   lap_clock_gate u_gate (
     .clk(clk),
@@ -60,14 +62,14 @@ module lap_vb_bank (
   // ALLOCATION REGISTER
   // The row is cleared one edge after the port, since the index has no time for its decode
   // in cycle 0.
-  always @(posedge gated_clk) begin
+  always @(posedge clk) begin
     if (!reset_n)
       alloc_registered <= 1'b0;
     else
       alloc_registered <= alloc_valid;
   end
 
-  always @(posedge gated_clk) begin
+  always @(posedge clk) begin
     if (alloc_valid)
       alloc_registered_lqid <= alloc_lqid;
   end
@@ -77,14 +79,14 @@ module lap_vb_bank (
   // on through the overlay below, and the stored flags take it at the next edge.
   wire alloc_same_row = alloc_registered & (alloc_registered_lqid[5:0] == accept_lqid[5:0]);
 
-  always @(posedge gated_clk) begin
+  always @(posedge clk) begin
     if (!reset_n)
       accept_registered <= 1'b0;
     else
       accept_registered <= accept_valid & !alloc_same_row & !walk_clear;
   end
 
-  always @(posedge gated_clk) begin
+  always @(posedge clk) begin
     accept_registered_lqid <= accept_lqid;
   end
 
@@ -130,7 +132,7 @@ module lap_vb_bank (
   // MACROS
   // The AGU row goes to both read ports with no logic in front, for the input budget.
   lap_sram_64x64_1r1w u_addr_sram (
-    .clk(gated_clk),
+    .clk(clk),
     .read_enable(agu_valid),
     .read_address(agu_lqid[5:0]),
     .read_data(stored_addr_word),
@@ -140,7 +142,7 @@ module lap_vb_bank (
   );
 
   lap_sram_64x64_1r1w u_data_sram (
-    .clk(gated_clk),
+    .clk(clk),
     .read_enable(agu_valid),
     .read_address(agu_lqid[5:0]),
     .read_data(stored_data),
@@ -150,17 +152,18 @@ module lap_vb_bank (
   );
 
   // AGU CHECK REGISTERS
-  // Index and address load without an enable, to keep agu_valid light.
-  always @(posedge gated_clk) begin
+  always @(posedge clk) begin
     if (!reset_n)
       check_valid <= 1'b0;
     else
       check_valid <= agu_valid;
   end
 
-  always @(posedge gated_clk) begin
-    check_lqid <= agu_lqid;
-    check_addr <= agu_addr;
+  always @(posedge clk) begin
+    if (agu_valid) begin
+      check_lqid <= agu_lqid;
+      check_addr <= agu_addr;
+    end
   end
 
   // BYPASS REGISTER

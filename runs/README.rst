@@ -19,3 +19,43 @@ something follow the table.
      - DRC
      - Cells
      - Utilization
+   * - 1
+     - f5f5c6d
+     - detailed placement
+     - -197.3
+     - -80,046
+     - -34.0
+     - 
+     - 
+     - 100,915
+     - 66.4%
+   * - 2
+     - a7a09b3
+     - global route (failed)
+     - -275.5 after the tree
+     - -2,929
+     - +0.9 after the tree
+     - 23,234
+     - 1,464 (trial)
+     - 101,389
+     - 66.3%
+   * - 3
+     - 0cf99e1
+     - detailed placement
+     - -54.1
+     - -335.6
+     - -34.0
+     - 
+     - 
+     - 101,389
+     - 66.3%
+
+Records
+-------
+
+* ``runs/lanes.rst``: the lane count from the first synthesis.
+* ``runs/run1_first_placement.rst``: the first full-size placement.
+* ``runs/run2_clock_tree_and_route.rst``: the first clock tree and the
+  routing overflow.
+* ``runs/run3_rtl_timing.rst``: the RTL changes that took the placed
+  slack from -197 ps to -54 ps.
