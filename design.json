@@ -69,7 +69,8 @@
       "+test=open +seed=8",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=corner +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

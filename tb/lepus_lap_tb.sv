@@ -2243,6 +2243,88 @@ module lepus_lap_tb;
       drain();
     endtask
 
+    // QUEUE AND RECORD CORNERS
+    static task test_corner();
+      int          serial;
+      int          serial_other;
+      logic [47:0] pc;
+      logic [47:0] pc_other;
+      logic [15:0] load_context;
+
+      startup();
+      steady_history();
+
+      // a load at LQ index 67 whose context has bit 14 set, on each port
+      for (int port = 0; port < 4; port++) begin
+        pc = random_pc() | 48'h4000_0000_0000;
+        load_context = context_hash(STEADY_HISTORY, pc);
+        expect_true(load_context[14], "context bit 14 of the LQ 67 load is clear");
+        for (int occurrence = 0; occurrence < 12; occurrence++) begin
+          restore_steady(7'd67);
+          idle(2);
+          serial = alloc_load(port, pc, 45'h0_0567_0000, 12, 14);
+          idle(30);
+          if (occurrence >= 9)
+            expect_true(was_probed(serial), $sformatf("load at LQ index 67 on port %0d not predicted", port));
+        end
+      end
+      drain();
+
+      // two LHT bank 2 loads trained a few cycles apart, so that an update
+      // arrives as the other load's entry leaves the queue; they are
+      // allocated in separate cycles, since their lookups meet at the bank,
+      // and PC bits 1:0 keep their APT entries apart
+      for (int spacing = 1; spacing <= 8; spacing++) begin
+        pc = pc_in_lht_bank(2);
+        do
+          pc_other = random_pc() | 48'h2;
+        while (lht_bank_of(pc_other, STEADY_HISTORY) != 3'd2 ||
+               lht_row_of(pc_other, STEADY_HISTORY) == lht_row_of(pc, STEADY_HISTORY));
+        for (int occurrence = 0; occurrence < 10; occurrence++) begin
+          restore_steady(rename_tail);
+          idle(2);
+          serial = alloc_load(0, pc, 45'h0_0a0a_0000, 12, 14);
+          tick();
+          serial_other = alloc_load(1, pc_other, 45'h0_0b0b_0000, 12, 13 + spacing);
+          idle(40);
+          if (occurrence >= 8)
+            expect_true(was_probed(serial) && was_probed(serial_other),
+                        $sformatf("LHT bank 2 loads trained %0d cycles apart not predicted", spacing));
+        end
+      end
+      drain();
+
+      // An APT entry of confidence four hit by a wrong address. The two
+      // addresses differ above bit 11, so that both use one APT entry; the
+      // pair's trainings merge in the queue of APT bank 9, and the rounds
+      // alternate its slots.
+      for (int i = 0; i < 16; i++) begin
+        branch((i == 3) ? 4'h3 : STEADY_TARGET, 20 + i);
+        tick();
+      end
+      idle(4);
+      for (int phase = 0; phase < 2; phase++) begin
+        pc = random_pc();
+        expect_true(apt_bank_of(pc, model.history, 12'd0, 12'd0, 12'd0) == 4'd9,
+                    "constant-address load not in APT bank 9");
+        for (int round = 0; round < 3; round++) begin
+          for (int k = 0; k < (round == 0 ? 14 : 4) + phase; k++) begin
+            void'(alloc_load(2, pc, 45'h0_0c0c_0000, 12, 14));
+            idle(30);
+          end
+          for (int k = 0; k < 4; k++) begin
+            void'(alloc_load(2, pc, 45'h0_0d0d_0000, 12, 14));
+            idle(30);
+          end
+          void'(alloc_load(2, pc, 45'h0_0c0c_0000, 12, 14));
+          tick();
+          void'(alloc_load(2, pc, 45'h0_0d0d_0000, 12, 14));
+          idle(30);
+        end
+      end
+      drain();
+    endtask
+
     // RANDOM
     static task test_random();
       startup(seed[0]);
@@ -2420,6 +2502,7 @@ module lepus_lap_tb;
       "review":   bench::test_review();
       "open":     bench::test_open();
       "random":   bench::test_random();
+      "corner":   bench::test_corner();
       default: bench::fail($sformatf("unknown test %s", test));
     endcase
     bench::finish_test();
