@@ -50,6 +50,17 @@ something follow the table.
      - 101,389
      - 66.3%
 
+   * - 4
+     - 5f74ae2
+     - detailed placement
+     - +4.0
+     - 0
+     - -34.0
+     - 
+     - 
+     - 101,004
+     - 66.3%
+
 Records
 -------
 
@@ -59,3 +70,5 @@ Records
   routing overflow.
 * ``runs/run3_rtl_timing.rst``: the RTL changes that took the placed
   slack from -197 ps to -54 ps.
+* ``runs/run4_capture_registers.rst``: root clock-gate enables from the
+  capture registers, and the placed slack met.
