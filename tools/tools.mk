@@ -13,3 +13,4 @@ SIMULATE = $(POPPY) sim
 CHECK_EQUIVALENCE = $(EQCHECK) --config
 
 include tools/equivalence.mk
+include tools/checks.mk
