@@ -197,17 +197,21 @@ module lap_vb_bank (
   assign mismatch_event = check_valid & check_match & !address_equal;
 
   // FORWARD OUTPUTS
+  // The data register loads at every check and the output gate clears the word without a hit,
+  // so the hit, which settles last, drives one register and not 64.
   always @(posedge gated_clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       hit_register <= 1'b0;
-      data_register <= 64'd0;
-    end else begin
+    else
       hit_register <= hit;
-      data_register <= hit ? check_data : 64'd0;
-    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (check_valid)
+      data_register <= check_data;
   end
 
   assign fwd_hit = hit_register;
-  assign fwd_data = data_register;
+  assign fwd_data = data_register & {64{hit_register}};
 
 endmodule
