@@ -355,8 +355,10 @@ cycle 1 the stored address is compared with the registered one. The check
 hits when the row is valid after edge 1, its bit 6 equals i[6], the
 addresses are equal and forward enable is set. Data written to the row at
 edge 1 is taken from a bypass register, since the macro's read of a row
-written at the same edge is undefined. ``fwd_hit`` and ``fwd_data``
-are registered at edge 2. A check that finds a valid row with the same bit 6
+written at the same edge is undefined. ``fwd_hit`` and the word are
+registered at edge 2, and ``fwd_data`` is that word gated by ``fwd_hit``.
+The word's register loads at every check, so that the hit, which settles
+last in cycle 1, drives a single register (run 5). A check that finds a valid row with the same bit 6
 and another address counts in MISMATCHES, and a hit counts in HITS, both at
 edge 2.
 
@@ -521,10 +523,11 @@ Floorplan
 
 The block is a landscape rectangle with a width of 1.6 times its height.
 The core is sized so that standard cells and macros fill 62% of it at the
-floorplan. With 13,055 um2 of synthesized cells and 18,960 um2 of macros
-(24 x 16.72 x 42.0 um and 9 x 8.36 x 28.0 um), the core is 287.3 x 179.6 um
-(run 1 of the run table). The outline is fixed at RTL freeze from the frozen
-netlist by the same rule.
+floorplan. With 13,311.6 um2 of cells in the frozen netlist and 18,960.5 um2
+of macros (24 x 16.72 x 42.0 um and 9 x 8.36 x 28.0 um), the core is
+288.58 x 180.36 um, rounded to the site and row grid. A 2.16 um margin on
+every side makes the die 292.896 x 184.680 um (54,092 um2). This outline is
+fixed from RTL freeze on (run 5 of the run table).
 
 ::
 
@@ -546,8 +549,12 @@ Every macro pin lies on the left long edge on M4, so macros are placed in
 facing pairs, one of them mirrored, around a 10 um pin channel. A pair of
 256x64 macros is 43.44 x 42 um and a pair of 64x64 macros 26.72 x 28 um.
 Each macro keeps a 2 um halo, and groups keep at least 4 um between them.
-In the side columns the pairs stack two high (43.44 x 84 um), so that every
-pin faces a channel.
+In the side columns the pairs stack two high, so that every pin faces a
+channel. In the west column the two pairs stand 0.48 um apart, the M4
+spacing from the macros' wide blockages. In the east column they stand
+20 um apart, and the two levels of value-buffer pairs 10 um apart, because
+a pin channel that opens only towards another macro overflowed global
+routing there (run 5): the gaps give each channel a mouth towards the core.
 
 * The LHT row lies on the north edge under the allocation pins, so that the
   E2 address crossbar starts next to the lanes.
@@ -638,3 +645,9 @@ Area, cells and power
 These are the synthesized counts of the first full netlist (about 89,000
 cells with four lanes). Layout adds hold buffers at every macro input, taps
 and repair, about 12% more cells. SLVT cells stay at 28% or fewer.
+
+Standard-cell power with the clock running, no allocations and the AXI port
+quiet is at most 15% of the power under the sustained workload. The idle
+figure comes mostly from the clock tree above the root gates, since the
+table groups, lanes and in-flight table are gated near the clock root when
+their ports are idle. Macro power is counted apart.

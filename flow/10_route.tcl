@@ -5,24 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 
 file mkdir $flow_dir/reports
 
-# Markers in a report of the router's, and the sum of their overflow where they give one.
-proc count_markers {file} {
-    set markers 0
-    set overflow 0
-    if {[file exists $file]} {
-        set channel [open $file]
-        foreach line [split [read $channel] \n] {
-            if {[string match "violation type*" $line]} {
-                incr markers
-            } elseif {[regexp {congestion:(\d+)} $line -> tracks]} {
-                incr overflow $tracks
-            }
-        }
-        close $channel
-    }
-    list $markers $overflow
-}
-
 # GLOBAL ROUTE
 # Signals stay on the signal layers of the settings and the clock trunks on their own; M8 and
 # M9 carry the supply mesh alone. The overflow is counted before a failed route stops the stage.
@@ -39,6 +21,24 @@ read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 puts [format "setup at SS, global routes: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]
 puts [format "hold at FF, global routes: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
+
+# REPAIR ON GLOBAL ROUTES
+# Routes around crowded channels are longer than placement estimated, and weak drivers left on
+# them lose over 100 ps each, so slew, load and timing are repaired again with the global routes'
+# parasitics. Only the nets of moved cells are routed again.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+check_placement
+estimate_parasitics -global_routing
+puts [format "setup at SS, global routes after repair: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]
+puts [format "hold at FF, global routes after repair: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so the check finds nothing there; the repair is

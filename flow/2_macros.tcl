@@ -52,21 +52,27 @@ proc place_pair {left right x y} {
 }
 
 # Placement snaps each macro to the pin tracks, so a macro against the top edge asks for a
-# place one track lower to stay inside the core.
+# place one track lower to stay inside the core. Macros stacked in a column keep a small gap:
+# their M4 blockages count as wide metal, and pins next to a shared edge are out of reach.
 set top_edge [expr {$core_top - 0.048}]
 
 # WEST COLUMN: CHECKPOINT, APT 0-3
+# These pairs stay stacked. Below the checkpoint a gap like the east column's would come out of
+# the 22 um that the channel mouths of APT 2-3 and APT 8-9 share, and routes worse.
 place_macro -macro_name [$checkpoint getName] -location [list $core_left [expr {$top_edge - $file_height}]] -orientation MY
 set stack_top [expr {$top_edge - $file_height - $group_gap}]
 place_pair $apt(0) $apt(1) $core_left [expr {$stack_top - $ram_height}]
-place_pair $apt(2) $apt(3) $core_left [expr {$stack_top - 2 * $ram_height}]
+place_pair $apt(2) $apt(3) $core_left [expr {$stack_top - 2 * $ram_height - $stack_gap}]
 set groups [list [list $checkpoint] [list $apt(0) $apt(1) $apt(2) $apt(3)]]
 
 # EAST COLUMN: APT 4-7
+# The two pairs stand apart. Stacked, the upper pair's pin channel could only be left through
+# the lower one's or over the macros on M6, and its update logic and macro pins ask for more
+# tracks than that. The gap gives each channel a mouth of its own towards the core.
 set east [expr {$core_right - $ram_pair}]
 place_pair $apt(4) $apt(5) $east [expr {$top_edge - $ram_height}]
-place_pair $apt(6) $apt(7) $east [expr {$top_edge - 2 * $ram_height}]
-lappend groups [list $apt(4) $apt(5) $apt(6) $apt(7)]
+place_pair $apt(6) $apt(7) $east [expr {$top_edge - 2 * $ram_height - $column_gap}]
+lappend groups [list $apt(4) $apt(5)] [list $apt(6) $apt(7)]
 
 # NORTH ROW: LHT 0-7
 set row_left [expr {$core_left + $ram_pair + $group_gap}]
@@ -90,11 +96,13 @@ place_pair $apt(14) $apt(15) [expr {$core_right - $ram_pair}] $core_bottom
 lappend groups [list $apt(8) $apt(9)] [list $apt(10) $apt(11)] [list $apt(12) $apt(13)] [list $apt(14) $apt(15)]
 
 # The value buffer is two columns of pairs stacked two high in the middle of the south edge:
-# banks 0 and 1 on the left and 2 and 3 on the right, each bank over its own pipe's pins.
+# banks 0 and 1 on the left and 2 and 3 on the right, each bank over its own pipe's pins. The
+# levels stand apart, since the pin channels' logic otherwise reaches the core only over the
+# data macros on M6, which overflowed there.
 set buffer_left [expr {($core_left + $core_right - 2 * $file_pair - $group_gap) / 2.0}]
 foreach {bank column level} {0 0 0 1 0 1 2 1 0 3 1 1} {
     place_pair $vb($bank,addr) $vb($bank,data) \
-        [expr {$buffer_left + $column * ($file_pair + $group_gap)}] [expr {$core_bottom + $level * $file_height}]
+        [expr {$buffer_left + $column * ($file_pair + $group_gap)}] [expr {$core_bottom + $level * ($file_height + $buffer_level_gap)}]
 }
 lappend groups [list $vb(0,addr) $vb(0,data) $vb(1,addr) $vb(1,data)] [list $vb(2,addr) $vb(2,data) $vb(3,addr) $vb(3,data)]
 

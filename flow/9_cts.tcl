@@ -92,7 +92,8 @@ proc delay_net {net stages} {
     set buffers {}
     set from $net
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [odb::dbInst_create $block $master "${name}_delay_$stage"]
+        # A netlist reader refuses a cell and a net of one name, so the two are named apart.
+        set buffer [odb::dbInst_create $block $master "${name}_delay_buffer_$stage"]
         set to [odb::dbNet_create $block "${name}_delay_$stage"]
         $to setSigType CLOCK
         [$buffer findITerm A] connect $from

@@ -11,7 +11,7 @@ FLOW_THREADS ?= $(or $(THREADS),8)
 IMAGE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
-FLOW_STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_chains 8_detail_place 9_cts 10_route
+FLOW_STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_chains 8_detail_place 9_cts 10_route 11_repair
 GDS_MERGE ?= klayout -zz
 GDS_ALLOW_EMPTY ?= ^fake
 
@@ -73,6 +73,9 @@ $(FLOW_DIR)/9_cts.odb: $(call stamps,flow/9_cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/8
 $(FLOW_DIR)/10_route.odb: $(call stamps,flow/10_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_cts.odb)
 	$(run_stage) && grep -E '^(global route overflow|router violations|antenna|setup|hold)' $(FLOW_DIR)/logs/10_route.log
 
+$(FLOW_DIR)/11_repair.odb: $(call stamps,flow/11_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb)
+	$(run_stage) && grep -E '^(router|antenna|setup|hold)' $(FLOW_DIR)/logs/11_repair.log
+
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_DIR)/$(stage).def: $(FLOW_DIR)/$(stage).odb))
 
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/8_detail_place.odb
@@ -80,12 +83,12 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/8_detail_place.odb
 
 # FINISH
 # The final database and DEF under the names that sign-off reads, their GDS and a picture.
-$(FLOW_DIR)/final.odb: $(call stamps,flow/11_finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb)
-	@mkdir -p $(FLOW_DIR)/logs && echo "stage 11_finish" \
+$(FLOW_DIR)/final.odb: $(call stamps,flow/12_finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/11_repair.odb)
+	@mkdir -p $(FLOW_DIR)/logs && echo "stage 12_finish" \
 	    && { FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
-	         $(PLACE_AND_ROUTE) flow/11_finish.tcl > $(FLOW_DIR)/logs/11_finish.log 2>&1 \
-	         || { tail -20 $(FLOW_DIR)/logs/11_finish.log; exit 1; }; } \
-	    && grep -E '^(nets without|setup|hold)' $(FLOW_DIR)/logs/11_finish.log
+	         $(PLACE_AND_ROUTE) flow/12_finish.tcl > $(FLOW_DIR)/logs/12_finish.log 2>&1 \
+	         || { tail -20 $(FLOW_DIR)/logs/12_finish.log; exit 1; }; } \
+	    && grep -E '^(nets without|setup|hold)' $(FLOW_DIR)/logs/12_finish.log
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 

@@ -11,6 +11,9 @@ set core_margin 2.16                 ;# 40 sites and 8 rows
 set macro_halo 2.0
 set pin_channel 10.0
 set group_gap 4.0                    ;# least space between macro groups: two halos
+set column_gap 20.0                  ;# routing gap between the two APT 4-7 pairs
+set stack_gap 0.48                   ;# between stacked macros: M4 spacing from wide metal
+set buffer_level_gap 10.0            ;# routing gap between the two levels of value-buffer pairs
 
 # PINS
 set pin_layers_horizontal {M4 M6}    ;# west and east edges
@@ -42,4 +45,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25          ;# share of each layer's tracks kept back in global routing
 set antenna_margin 10                ;# percent
+
+# REPAIR ON THE ROUTED DESIGN
+set routed_hold_margin 5             ;# ps, for the difference between the flow's extraction and sign-off's
+set routed_repair_rounds 3
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold's own implant

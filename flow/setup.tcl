@@ -57,3 +57,21 @@ set_dont_use {
     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
     *x1p*_ASAP7* *xp*_ASAP7*
 }
+
+# Markers in a report of the router's, and the sum of their overflow where they give one.
+proc count_markers {file} {
+    set markers 0
+    set overflow 0
+    if {[file exists $file]} {
+        set channel [open $file]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type*" $line]} {
+                incr markers
+            } elseif {[regexp {congestion:(\d+)} $line -> tracks]} {
+                incr overflow $tracks
+            }
+        }
+        close $channel
+    }
+    list $markers $overflow
+}

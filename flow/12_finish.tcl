@@ -1,4 +1,4 @@
-set input 10_route
+set input 11_repair
 set corners {SS FF}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
