@@ -92,7 +92,6 @@ proc delay_net {net stages} {
     set buffers {}
     set from $net
     for {set stage 0} {$stage < $stages} {incr stage} {
-        # A netlist reader refuses a cell and a net of one name, so the two are named apart.
         set buffer [odb::dbInst_create $block $master "${name}_delay_buffer_$stage"]
         set to [odb::dbNet_create $block "${name}_delay_$stage"]
         $to setSigType CLOCK
@@ -117,13 +116,15 @@ set delay_chains {}
 # builder takes for a sink with the buffer's delay behind it and balances with the registers.
 # A buffer at an APT pin channel joins the channel's group, since the legalizer keeps all other
 # cells out of it; the pins lie on the macro edges, just outside the channel's region.
+# Buffers made in this stage are named apart from their nets, since a netlist reader refuses a
+# cell and a net of one name.
 set macro_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pins [lmap iterm [$inst getITerms] { expr {[$iterm isClocked] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
     set clock [[lindex $pins 0] getNet]
     set name "[string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock
@@ -216,7 +217,7 @@ foreach iterm [$trunk getITerms] {
         set trunk [[[$iterm getInst] findITerm A] getNet]
     }
 }
-set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] root_gate_clock]
+set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] root_gate_clock_buffer]
 set gate_net [odb::dbNet_create $block root_gate_clock]
 $gate_net setSigType CLOCK
 [$gate_driver findITerm A] connect $trunk
@@ -279,7 +280,7 @@ dict for {name chain} $delay_chains {
 foreach gate $root_gates {
     $gate setPlacementStatus PLACED
 }
-set_dont_touch [get_cells root_gate_clock]
+set_dont_touch [get_cells root_gate_clock_buffer]
 
 # AXI CLOCK
 # axi_clk enters on a port of its own with its edges aligned to clk at the pins, and its small
