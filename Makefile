@@ -13,8 +13,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/layout_checks.mk
+include scripts/sim_checks.mk
 
-.PHONY: all lint bench function early check-floorplan ci signoff clean
+.PHONY: all lint bench function early check-floorplan check-route ci signoff clean
 
 all: place
 
@@ -26,7 +28,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # PLACED DESIGN CHECKS
 early: $(BUILD)/flow/place.def
@@ -35,18 +37,27 @@ early: $(BUILD)/flow/place.def
 check-floorplan: $(BUILD)/flow/place.def
 	python3 flow/check_floorplan.py $(BUILD)/flow
 
-# CONTINUOUS INTEGRATION
-CI_STEPS ?= function place early check-floorplan equivalence
+# ROUTED DESIGN CHECKS
+check-route: $(BUILD)/flow/final.def
+	python3 flow/check_route.py $(BUILD)/flow/logs
 
-# The flow in CI stops at placement until the design routes, so the proof
-# takes the placed netlist.
-ci: export EQUIVALENCE_STAGE = 8_detail_place
+# CONTINUOUS INTEGRATION
+CI_STEPS ?= function place early check-floorplan finish check-route equivalence
+
+ci: export EQUIVALENCE_STAGE = final
 ci:
 	python3 scripts/run_steps.py $(CI_STEPS)
 
 # SIGN-OFF
+# Four jobs at most, since a whole run at this size needs most of the memory of a 48 GB machine.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS ?= check-route check-layout scan-shift reset-x idle-power
+
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(CONFIG) -j $(THREADS)
+	@status=0
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
