@@ -61,16 +61,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=flush +seed=3",
-      "+test=conflict +seed=4",
-      "+test=axi +seed=5",
-      "+test=reset +seed=6",
-      "+test=review +seed=7",
-      "+test=open +seed=8",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=corner +seed=9"
+      "+test=flush +seed=3 +pin_window",
+      "+test=conflict +seed=4 +pin_window",
+      "+test=axi +seed=5 +pin_window",
+      "+test=reset +seed=6 +pin_window",
+      "+test=review +seed=7 +pin_window",
+      "+test=open +seed=8 +pin_window",
+      "+test=random +seed=1 +pin_window",
+      "+test=random +seed=2 +pin_window",
+      "+test=random +seed=3 +pin_window",
+      "+test=corner +seed=9 +pin_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,7 @@ module lepus_lap_tb;
   string       test = "random";
   int unsigned seed = 1;
   bit          trace = 1'b0;
+  bit          pin_window = 1'b0;  // pins hold their value only around the rising edge
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -517,6 +518,15 @@ module lepus_lap_tb;
           end
     endfunction
 
+
+    // A training presented now, outside the schedule of its load.
+    static function void train_now(int port, logic [6:0] lq, logic [47:0] pc, logic [44:0] addr);
+      train_valid[port] = 1'b1;
+      train_lqid[7*port +: 7] = lq;
+      train_addr[45*port +: 45] = addr;
+      train_pc[40*port +: 40] = pc[41:2];
+      port_trainings++;
+    endfunction
 
     static function void event_done(logic [6:0] lq);
       lq_events[lq]--;
@@ -2249,6 +2259,7 @@ module lepus_lap_tb;
       int          serial_other;
       logic [47:0] pc;
       logic [47:0] pc_other;
+      logic [47:0] pc_third;
       logic [15:0] load_context;
 
       startup();
@@ -2323,6 +2334,118 @@ module lepus_lap_tb;
         end
       end
       drain();
+
+      // A flush kills the only entry of an LHT bank's queue at the edge at which an update of
+      // another row enters it. The new entry must read its own row, which holds the confident
+      // entry of its load, and not the row of the killed one.
+      restore_steady(rename_tail);
+      idle(2);
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [6:0] lq_kept;
+        logic [6:0] lq_killed;
+
+        pc = pc_in_lht_bank(bank);
+        do
+          pc_other = random_pc();
+        while (lht_bank_of(pc_other, STEADY_HISTORY) != 3'(bank) ||
+               lht_row_of(pc_other, STEADY_HISTORY) == lht_row_of(pc, STEADY_HISTORY));
+        for (int occurrence = 0; occurrence < 10; occurrence++) begin
+          serial = alloc_load(0, pc, 45'h0_0e0e_0000, 12, 14);
+          idle(30);
+        end
+        expect_true(was_probed(serial), $sformatf("constant-address load of LHT bank %0d not predicted", bank));
+
+        void'(alloc_load(0, pc, 45'h0_0e0e_0000, 0, 0));
+        lq_kept = last_alloc_lq;
+        tick();
+        void'(alloc_load(1, pc_other, 45'h0_0f0f_0000, 0, 0));
+        lq_killed = last_alloc_lq;
+        idle(12);
+        train_now(0, lq_killed, pc_other, 45'h0_0f0f_0000);
+        tick();
+        train_now(0, lq_kept, pc, 45'h0_0e0e_0000);
+        tick();
+        flush(lq_killed, 15, STEADY_TARGET);
+        idle(12);
+        retire(lq_kept);
+
+        serial = alloc_load(0, pc, 45'h0_0e0e_0000, 12, 14);
+        idle(30);
+        expect_true(was_probed(serial) && was_hit(serial),
+                    $sformatf("load of LHT bank %0d lost its entry to a killed queue entry", bank));
+      end
+      drain();
+
+      // Two constant-address loads of APT bank 6, trained on consecutive cycles, so that the
+      // older entry is written while the younger one holds the other slot. A branch of target
+      // C on the steady history moves these loads from APT bank 0 to bank 6.
+      branch(4'hC, 40);
+      tick();
+      pc = random_pc();
+      pc_other = random_pc() | 48'h1;
+      expect_true(apt_bank_of(pc, model.history, 12'd0, 12'd0, 12'd0) == 4'd6 &&
+                  apt_bank_of(pc_other, model.history, 12'd0, 12'd0, 12'd0) == 4'd6,
+                  "constant-address loads not in APT bank 6");
+      for (int occurrence = 0; occurrence < 12; occurrence++) begin
+        serial = alloc_load(0, pc, 45'h0_0a6a_0000, 12, 14);
+        tick();
+        serial_other = alloc_load(1, pc_other, 45'h0_0b6b_0000, 12, 14);
+        idle(30);
+        if (occurrence >= 10)
+          expect_true(was_probed(serial) && was_probed(serial_other),
+                      "APT bank 6 loads trained on consecutive cycles not predicted");
+      end
+      drain();
+
+      // A merged entry of APT bank 6 is written at the edge at which the next update enters,
+      // and a third update takes the freed slot at the following edge. The third entry must
+      // start without the pending input of the merged one.
+      pc_third = random_pc() | 48'h2;
+      for (int round = 0; round < 10; round++) begin
+        logic [6:0] lq_first;
+        logic [6:0] lq_second;
+        logic [6:0] lq_third;
+
+        void'(alloc_load(0, pc, 45'h0_0a6a_0000, 12, 0));
+        lq_first = last_alloc_lq;
+        tick();
+        void'(alloc_load(0, pc_other, 45'h0_0b6b_0000, 12, 0));
+        lq_second = last_alloc_lq;
+        tick();
+        void'(alloc_load(0, pc_third, 45'h0_0c6c_0000, 12, 0));
+        lq_third = last_alloc_lq;
+        idle(12);
+        train_now(0, lq_first, pc, 45'h0_0a6a_0000);
+        tick();
+        train_now(0, lq_first, pc, 45'h0_0a6a_0000);
+        idle(2);
+        train_now(0, lq_second, pc_other, 45'h0_0b6b_0000);
+        tick();
+        train_now(0, lq_third, pc_third, 45'h0_0c6c_0000);
+        idle(20);
+      end
+      serial = alloc_load(0, pc_third, 45'h0_0c6c_0000, 12, 0);
+      idle(30);
+      expect_true(was_probed(serial) && was_hit(serial), "APT bank 6 load behind a merged entry not predicted");
+      drain();
+
+      // A load in every cycle on APT bank 11, whose own updates wait in the queue beside
+      // lookups of their row.
+      restore_steady(rename_tail);
+      idle(2);
+      branch(4'h1, 41);
+      tick();
+      pc = random_pc();
+      expect_true(apt_bank_of(pc, model.history, 12'd0, 12'd0, 12'd0) == 4'd11,
+                  "constant-address load not in APT bank 11");
+      loop_clear();
+      void'(loop_add(0, pc, 45'h0_0b1b_0000, 1, 45'd0, 1, 0, 12, 14));
+      loop_running = 1'b1;
+      idle(300);
+      loop_running = 1'b0;
+      drain();
+      restore_steady(rename_tail);
+      idle(2);
     endtask
 
     // RANDOM
@@ -2430,6 +2553,46 @@ module lepus_lap_tb;
     end
   end
 
+  // After a short hold the pins turn to the complement of what the edge sampled, and they get
+  // their next values only before the next rising edge. Logic that samples a pin at any other
+  // time, such as a macro read on the falling edge, then sees a wrong value. The idle and
+  // workload runs keep their pins steady, because their activity gives the power figures.
+  always @(posedge clk) begin
+    #(period_ns / 8.0);
+    if (pin_window) begin
+      pin_alloc_valid = ~pin_alloc_valid;
+      pin_alloc_pc = ~pin_alloc_pc;
+      pin_alloc_lqid = ~pin_alloc_lqid;
+      pin_br_valid = ~pin_br_valid;
+      pin_br_tag = ~pin_br_tag;
+      pin_br_target = ~pin_br_target;
+      pin_flush_valid = ~pin_flush_valid;
+      pin_flush_tag = ~pin_flush_tag;
+      pin_flush_lqid = ~pin_flush_lqid;
+      pin_flush_target = ~pin_flush_target;
+      pin_probe_req_ready = ~pin_probe_req_ready;
+      pin_probe_rsp_valid = ~pin_probe_rsp_valid;
+      pin_probe_rsp_lqid = ~pin_probe_rsp_lqid;
+      pin_probe_rsp_data = ~pin_probe_rsp_data;
+      pin_agu_valid = ~pin_agu_valid;
+      pin_agu_addr = ~pin_agu_addr;
+      pin_agu_lqid = ~pin_agu_lqid;
+      pin_train_valid = ~pin_train_valid;
+      pin_train_lqid = ~pin_train_lqid;
+      pin_train_addr = ~pin_train_addr;
+      pin_train_pc = ~pin_train_pc;
+      pin_s_axi_awvalid = ~pin_s_axi_awvalid;
+      pin_s_axi_awaddr = ~pin_s_axi_awaddr;
+      pin_s_axi_wvalid = ~pin_s_axi_wvalid;
+      pin_s_axi_wdata = ~pin_s_axi_wdata;
+      pin_s_axi_wstrb = ~pin_s_axi_wstrb;
+      pin_s_axi_bready = ~pin_s_axi_bready;
+      pin_s_axi_arvalid = ~pin_s_axi_arvalid;
+      pin_s_axi_araddr = ~pin_s_axi_araddr;
+      pin_s_axi_rready = ~pin_s_axi_rready;
+    end
+  end
+
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     #(period_ns * watchdog_cycles);
@@ -2490,6 +2653,7 @@ module lepus_lap_tb;
     void'($value$plusargs("watch=%h", watch_addr));
     void'($value$plusargs("threshold=%h", threshold_setting));
     trace = $test$plusargs("trace");
+    pin_window = $test$plusargs("pin_window");
     void'($urandom(seed));
     $display("test %s seed %0d period %.3f ns", test, seed, period_ns);
     case (test)
