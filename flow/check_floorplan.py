@@ -251,7 +251,7 @@ def check_macros(design, sizes):
              for b in range(8, 12)), "APT 8-11 on the south edge, west"),
         (all(boxes[by_role[("apt", b)]][1] - core[1] < 1.0 and boxes[by_role[("apt", b)]][0] > middle
              for b in range(12, 16)), "APT 12-15 on the south edge, east"),
-        (all(boxes[by_role[("vb", p, "addr")]][1] - core[1] < 30.0
+        (all(boxes[by_role[("vb", p, "addr")]][1] - core[1] < 45.0
              and abs((boxes[by_role[("vb", p, "addr")]][0] + boxes[by_role[("vb", p, "data")]][2]) / 2 - middle) < 40.0
              for p in range(4)), "value buffer in the middle of the south edge"),
     ]

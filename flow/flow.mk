@@ -136,3 +136,6 @@ SIGNOFF_INPUTS += $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(CLOCK_REPORTS)
 # viewer leaves out cells that would be smaller than a pixel.
 doc/layout.png: $(FLOW_DIR)/placed.png
 	convert $< -resize 640x -colors 64 $@
+
+doc/layout_routed.png: $(FLOW_DIR)/final.png
+	convert $< -resize 960x -colors 64 $@

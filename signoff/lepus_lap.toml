@@ -59,12 +59,41 @@ reason = "asynchronous reset pins, each through a two-stage synchronizer in its 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "axi_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the synchronizers are bypassed so that scan controls the resets"
+reason = "in test mode the synchronizers are bypassed so that scan controls the resets; the core reset then reaches the root clock gates' enables, which scan_en holds open in shift, while the AXI reset reaches only scan flops that are shifting"
 
 # STRUCTURE
 [[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "AXI4-Lite responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
+what = "unread_input"
+names = [
+    "s_axi_wdata[3]",
+    "s_axi_wdata[4]",
+    "s_axi_wdata[5]",
+    "s_axi_wdata[6]",
+    "s_axi_wdata[7]",
+    "s_axi_wdata[11]",
+    "s_axi_wdata[12]",
+    "s_axi_wdata[13]",
+    "s_axi_wdata[14]",
+    "s_axi_wdata[15]",
+    "s_axi_wdata[16]",
+    "s_axi_wdata[17]",
+    "s_axi_wdata[18]",
+    "s_axi_wdata[19]",
+    "s_axi_wdata[20]",
+    "s_axi_wdata[21]",
+    "s_axi_wdata[22]",
+    "s_axi_wdata[23]",
+    "s_axi_wdata[24]",
+    "s_axi_wdata[25]",
+    "s_axi_wdata[26]",
+    "s_axi_wdata[27]",
+    "s_axi_wdata[28]",
+    "s_axi_wdata[29]",
+    "s_axi_wdata[30]",
+    "s_axi_wdata[31]",
+    "s_axi_wstrb[2]",
+    "s_axi_wstrb[3]",
+]
+reason = "the writable fields lie in bits 2:0 and 10:8 (Lepus-LAP Interface, section Registers), so the other data bits and the strobes of bytes 2 and 3 are not read"
