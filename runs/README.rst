@@ -3,7 +3,9 @@ Lepus-LAP Runs
 
 Each row is one run of the flow at full size. Slacks are the worst at SS for
 setup and at FF for hold, from the flow's own timing report at that stage
-(ideal clocks before the clock tree). Records of the runs that decided
+(ideal clocks before the clock tree). Cells count standard cells without
+taps, fill and decaps; from run 5 on, utilization is that of the final
+layout, taps and macros included. Records of the runs that decided
 something follow the table.
 
 .. list-table::
@@ -60,6 +62,16 @@ something follow the table.
      - 
      - 101,004
      - 66.3%
+   * - 5
+     - 1858530
+     - GDS, whole sign-off run
+     - +1.5 extracted
+     - 0
+     - +7.2 extracted
+     - 9,635 over the reserve, none short
+     - 0
+     - 113,494
+     - 69.1%
 
 Records
 -------
@@ -72,3 +84,6 @@ Records
   slack from -197 ps to -54 ps.
 * ``runs/run4_capture_registers.rst``: root clock-gate enables from the
   capture registers, and the placed slack met.
+* ``runs/run5_first_route.rst``: the first routed layout, the repairs on
+  global routes and extracted parasitics, the routing gaps, and the first
+  whole sign-off run.
