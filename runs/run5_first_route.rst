@@ -110,7 +110,15 @@ to the bumps, and 182 mV under the value buffer and the south APT row, where
 power is densest. Sign-off counted 279 mW on VDD over the 0.054 mm2 die
 (about 5 W/mm2), and each bump feeds a single point of a 1.6 um M9 strap, so
 the drop around the feed points and along the thin top straps dominates.
-The grid (wider M8 and M9 straps, feeds spread over a pad) is the next work.
+The grid is the next work. A trial copy of the flow (not committed) laid
+M8 and M9 as 2 um straps on a 5 um pitch for each rail, in place of 1.6 um on
+25 um, and ran the later stages again. ``signoff run --only lock,power,ir``
+on that layout read 279.9 mW, VDD within 3% and VSS at 4.09% (28.6 mV at the
+same macro), VSS having 18 bumps against VDD's 24. The trial's straps stood
+0.5 um apart, under the 1.0 um that the grid generator asks for wires of
+that length, and its placement came out with setup 70 ps worse, so the next
+grid needs that spacing, a bump count that serves VSS as well as VDD, and a
+timing check of its own.
 
 Own checks
 ----------
