@@ -105,6 +105,17 @@ reset entry names only ``rst_n`` (commit cab0ee5); ``signoff run --only
 lock,structure,crossings`` then passed both (7 of 7 and 4 of 4). DRC ran
 on a fifth of the die's windows, as the command draws them.
 
+A second whole run on the same layout with that configuration, ``signoff run
+signoff/lepus_lap.toml -j 4 --record`` (81 minutes, most of it in the timing
+audit of each mode at SS), wrote ``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN lepus_lap (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, which the command writes into ``runs/signoff.csv``, give the
+worst setup slack as +4.2 ps and the worst hold slack as +5.6 ps over both
+modes and all corners, 278.6 mW of power on the workload, and a die of
+54,092 um2.
+
 The static drop is the one large miss. It is at least 72 mV (10%) even next
 to the bumps, and 182 mV under the value buffer and the south APT row, where
 power is densest. Sign-off counted 279 mW on VDD over the 0.054 mm2 die
