@@ -138,3 +138,15 @@ max = 7
 figure = "bench_agu_latency_cycles"
 min = 2
 max = 2
+
+# OUTLINE, fixed at RTL freeze: 1.6:1 at 62% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 54090
+max = 54095
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
