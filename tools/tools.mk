@@ -12,5 +12,9 @@ PLACE_AND_ROUTE = $(LAYPNR) -exit
 SIMULATE = $(POPPY) sim
 CHECK_EQUIVALENCE = $(EQCHECK) --config
 
+# HOOKS
+# The layout's repair on the routed design, with the layout tool's own command.
+ROUTED_REPAIR_HOOK = tools/hooks/routed_repair.tcl
+
 include tools/equivalence.mk
 include tools/checks.mk
