@@ -4,15 +4,41 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
 # BEFORE
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_extracted 10_route
 puts [format "setup at SS before repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]
 puts [format "hold at FF before repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
 
 # REPAIR
-# Rounds of sizing and buffering on extracted parasitics, each routed and extracted again, and
-# taken back where it does not gain.
-repair_routed_timing -rounds $routed_repair_rounds -hold_margin $routed_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# A make include can name a repair of the layout tool's own. Without one, a single round of
+# repair runs on the extracted parasitics, and the nets whose pins changed or moved are routed
+# again.
+if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+    source $::env(ROUTED_REPAIR_HOOK)
+} else {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    repair_timing -hold_margin $routed_hold_margin
+    detailed_placement
+    set rerouted 0
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    global_route -end_incremental
+    file delete $flow_dir/reports/repair_route_drc.rpt
+    detailed_route -output_drc $flow_dir/reports/repair_route_drc.rpt -verbose 1
+    puts "nets routed again after repair: $rerouted"
+}
 
 # FILL
 # Cells that repair moved or added leave gaps in the rows.
@@ -25,7 +51,7 @@ file delete $flow_dir/reports/repair_drc.rpt
 drt::check_drc -output_file $flow_dir/reports/repair_drc.rpt
 puts "router violations after repair: [lindex [count_markers $flow_dir/reports/repair_drc.rpt] 0]"
 puts "antenna violations after repair: [check_antennas]"
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_extracted 11_repair
 puts [format "setup at SS after repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]
 puts [format "hold at FF after repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
 

@@ -38,7 +38,7 @@ $(NETLIST): $(call stamps,$(SYNTH_SCRIPT) $(RTL_FILES) $(FLOW_SDC))
 # Each stage reads the database of the stage before it and writes its own, with a DEF.
 define run_stage
 @mkdir -p $(FLOW_DIR)/logs && echo "stage $(notdir $(basename $@))" \
-    && { FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+    && { FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
          $(PLACE_AND_ROUTE) flow/$(notdir $(basename $@)).tcl > $(FLOW_DIR)/logs/$(notdir $(basename $@)).log 2>&1 \
          || { tail -20 $(FLOW_DIR)/logs/$(notdir $(basename $@)).log; exit 1; }; }
 endef
@@ -73,7 +73,7 @@ $(FLOW_DIR)/9_cts.odb: $(call stamps,flow/9_cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/8
 $(FLOW_DIR)/10_route.odb: $(call stamps,flow/10_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_cts.odb)
 	$(run_stage) && grep -E '^(global route overflow|router violations|antenna|setup|hold)' $(FLOW_DIR)/logs/10_route.log
 
-$(FLOW_DIR)/11_repair.odb: $(call stamps,flow/11_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb)
+$(FLOW_DIR)/11_repair.odb: $(call stamps,flow/11_repair.tcl $(ROUTED_REPAIR_HOOK) $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb)
 	$(run_stage) && grep -E '^(router|antenna|setup|hold)' $(FLOW_DIR)/logs/11_repair.log
 
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_DIR)/$(stage).def: $(FLOW_DIR)/$(stage).odb))
@@ -85,7 +85,7 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/8_detail_place.odb
 # The final database and DEF under the names that sign-off reads, their GDS and a picture.
 $(FLOW_DIR)/final.odb: $(call stamps,flow/12_finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/11_repair.odb)
 	@mkdir -p $(FLOW_DIR)/logs && echo "stage 12_finish" \
-	    && { FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+	    && { FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
 	         $(PLACE_AND_ROUTE) flow/12_finish.tcl > $(FLOW_DIR)/logs/12_finish.log 2>&1 \
 	         || { tail -20 $(FLOW_DIR)/logs/12_finish.log; exit 1; }; } \
 	    && grep -E '^(nets without|setup|hold)' $(FLOW_DIR)/logs/12_finish.log

@@ -75,3 +75,28 @@ proc count_markers {file} {
     }
     list $markers $overflow
 }
+
+# Extracted parasitics of the layout as it stands, written as NAME.spef and read for every corner.
+proc read_extracted {name} {
+    global platform flow_dir corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $flow_dir/$name.spef
+    foreach corner $corners {
+        read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $flow_dir/$name.spef
+    }
+}
+
+# Each signal net's pins with their cells' places, to find the nets that an edit touched.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
