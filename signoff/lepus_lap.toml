@@ -97,3 +97,17 @@ names = [
     "s_axi_wstrb[3]",
 ]
 reason = "the writable fields lie in bits 2:0 and 10:8 (Lepus-LAP Interface, section Registers), so the other data bits and the strobes of bytes 2 and 3 are not read"
+
+# WHITE-BOX BENCH
+# A monitor bound to the root clock-gate cells checks that they are closed at idle. The
+# sign-off bench may not reach inside the design, and this one does not count at a release.
+[[extra_bench]]
+top = "lepus_lap_tb"
+files = ["tb/models/fakeram_256x64.v", "tb/models/fakeregfile_64x64.v", "tb/lap_model.sv", "tb/lepus_lap_tb.sv", "tb/lap_gate_bind.sv"]
+plusargs = ["+test=idle +gate_check", "+test=workload +gate_check", "+test=open +seed=8 +pin_window +gate_check"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "lap_table_bank"
+text = ["if (entry_age[4*slot +: 4] != 4'd15)"]
+reason = "no queue entry gets older than 9 in the age logic: the oldest entry is read at age 8 at the latest and written at age 10, and a younger one is at most 3 when the older leaves (Lepus-LAP Testbench, section Coverage)"

@@ -85,6 +85,7 @@ module lap_model #(
   input  logic         rst_n,
   input  logic         axi_clk,
   input  logic         axi_rst_n,
+  input  logic         test_mode,       // bypasses both reset synchronizers
 
   input  logic [3:0]   alloc_valid,
   input  logic [191:0] alloc_pc,
@@ -322,8 +323,8 @@ module lap_model #(
     logic [31:0] merged;
 
     axi_edge = axi_edge_next;
-    axi_reset_act = axi_edge && !axi_sync2;
-    core_reset_act = !core_sync2;
+    axi_reset_act = axi_edge && !(test_mode ? axi_rst_n : axi_sync2);
+    core_reset_act = !(test_mode ? rst_n : core_sync2);
 
     // AXI SLAVE, computed from the values before this edge
     n_ctrl = ctrl;

@@ -1,3 +1,16 @@
+// ROOT CLOCK-GATE CHECK
+// The bench counts idle edges at the pins, and the gate monitor at the end of this file reads
+// the count. Only the white-box bench binds the monitor to the gate cells, because the
+// sign-off bench keeps to the ports.
+package lap_gate_pkg;
+  localparam int GATE_DRAIN = 8;   // idle edges after which every root gate is closed
+  localparam int ROOT_GATES = 12;  // four lanes, LHT, APT, in-flight, counters, four VB banks
+  int idle_edges = 0;
+  int gates_watched = 0;
+  int gate_checks = 0;
+  int gate_errors = 0;
+endpackage
+
 module lepus_lap_tb;
 
   timeunit 1ns;
@@ -11,12 +24,14 @@ module lepus_lap_tb;
   int unsigned seed = 1;
   bit          trace = 1'b0;
   bit          pin_window = 1'b0;  // pins hold their value only around the rising edge
+  bit          gate_check = 1'b0;  // the gate monitor must be bound and see idle cycles
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
   logic rst_n = 1'b0;
   logic axi_rst_n = 1'b0;
+  logic test_mode = 1'b0;
 
   // DRIVEN INPUTS
   logic [3:0]   alloc_valid = '0;
@@ -54,6 +69,10 @@ module lepus_lap_tb;
   // The class writes the inputs above, and the clock process copies them
   // here before each rising edge. Verilator does not re-evaluate logic whose
   // only inputs are written from a class method, so the DUT reads only these.
+  // The resets are copied too, because in test mode they reach the registers' logic directly.
+  logic pin_rst_n = 1'b0;
+  logic pin_axi_rst_n = 1'b0;
+  logic pin_test_mode = 1'b0;
   logic [3:0] pin_alloc_valid = '0;
   logic [191:0] pin_alloc_pc = '0;
   logic [27:0] pin_alloc_lqid = '0;
@@ -117,9 +136,9 @@ module lepus_lap_tb;
 
   lepus_lap dut (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (pin_rst_n),
     .axi_clk         (axi_clk),
-    .axi_rst_n       (axi_rst_n),
+    .axi_rst_n       (pin_axi_rst_n),
     .alloc_valid     (pin_alloc_valid),
     .alloc_pc        (pin_alloc_pc),
     .alloc_lqid      (pin_alloc_lqid),
@@ -166,7 +185,7 @@ module lepus_lap_tb;
     .scan_in         (16'h0000),
     .scan_out        (dut_scan_out),
     .scan_en         (1'b0),
-    .test_mode       (1'b0)
+    .test_mode       (pin_test_mode)
   );
 
   lap_model model (
@@ -174,6 +193,7 @@ module lepus_lap_tb;
     .rst_n           (rst_n),
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_n),
+    .test_mode       (test_mode),
     .alloc_valid     (alloc_valid),
     .alloc_pc        (alloc_pc),
     .alloc_lqid      (alloc_lqid),
@@ -2024,6 +2044,64 @@ module lepus_lap_tb;
       axi_wait(1'b1);
       wait_walk();
       idle(24 * 12);
+
+      // Reset release in both modes. In functional mode the core leaves reset at the second
+      // edge that samples rst_n high, and in test mode, with the synchronizers bypassed, at the
+      // last edge that samples it low. Of 300 allocations from the release on, the walk drops
+      // 256 in both modes, and two fall into the reset in functional mode only.
+      random_running = 1'b0;
+      loop_running = 1'b0;
+      drain();
+      for (int mode = 0; mode < 2; mode++) begin
+        logic [31:0] lookups;
+        string       name;
+        name = mode ? "test" : "functional";
+        test_mode = mode[0];
+        loop_clear();
+        void'(loop_add(2, random_pc(), 45'h0_0888_0000, 1, 45'd0, 1, 0, 0, 6));
+        rst_n = 1'b0;
+        idle(4);
+        rst_n = 1'b1;
+        forget_loads();
+        loop_start = cycle;
+        loop_running = 1'b1;
+        idle(300);
+        loop_running = 1'b0;
+        read_counter(LOOKUPS, lookups);
+        read_counter(LANE_DROPS, count_after);
+        expect_true(count_after == 256 && lookups == (mode ? 44 : 42),
+                    $sformatf("%s mode: 300 allocations from the reset release gave %0d lane drops and %0d lookups, expected 256 and %0d",
+                              name, count_after, lookups, mode ? 44 : 42));
+        drain();
+      end
+
+      // test mode in mid-traffic, where the model takes each reset from the first edge that
+      // samples its pin low
+      loop_clear();
+      x = loop_add(0, random_pc() | 48'h0C00_0000_0002, 45'h0_0321_0000, 1, 45'd0, 24, 0);
+      loop_running = 1'b1;
+      random_running = 1'b1;
+      idle(200);
+      core_reset_now(4);
+      wait_walk();
+      loop_load[x].first_probe = -1;
+      loop_load[x].occurrence = 0;
+      idle(24 * 12);
+      expect_true(loop_load[x].first_probe > 0, "load not predicted again after a core reset in test mode");
+      for (int k = 0; k < 6; k++) begin
+        axi_write_start(12'h000, 32'h1, 4'hF, k % 3, k % 2, 0, 2);
+        idle(k);
+        axi_reset_now();
+        axi_read_start(12'h000);
+        axi_wait(1'b1);
+        expect_true(read_data_log[$] == 32'h7, "CTRL after an AXI reset in test mode is not its reset value");
+      end
+      both_resets_now();
+      axi_wait(1'b1);
+      wait_walk();
+      idle(24 * 4);
+      test_mode = 1'b0;
+      idle(24 * 4);
       random_running = 1'b0;
       loop_running = 1'b0;
       loop_branches = 1'b0;
@@ -2498,6 +2576,17 @@ module lepus_lap_tb;
                  read_data_log[read_data_log.size() - 9 + c], model.counter[c]);
       $display("checks %0d, hits checked against memory %0d, stale hits ignored %0d, cycles %0d",
                checks, hits_checked, stale_hits_ignored, cycle);
+      $display("root clock gates watched %0d, checked %0d times after %0d idle edges, %0d enabled",
+               lap_gate_pkg::gates_watched, lap_gate_pkg::gate_checks, lap_gate_pkg::GATE_DRAIN,
+               lap_gate_pkg::gate_errors);
+      if (gate_check) begin
+        expect_true(lap_gate_pkg::gates_watched == lap_gate_pkg::ROOT_GATES,
+                    $sformatf("clock-gate check asked for, but %0d of %0d root gates are watched",
+                              lap_gate_pkg::gates_watched, lap_gate_pkg::ROOT_GATES));
+        expect_true(lap_gate_pkg::gate_checks > 0, "clock-gate check asked for, but no idle cycle was checked");
+      end
+      if (lap_gate_pkg::gate_errors > 0)
+        errors += lap_gate_pkg::gate_errors;
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -2515,6 +2604,9 @@ module lepus_lap_tb;
     high = period_ns / 2.0;
     forever begin
       #((period_ns - high) / 2.0);
+      pin_rst_n = rst_n;
+      pin_axi_rst_n = axi_rst_n;
+      pin_test_mode = test_mode;
       pin_alloc_valid = alloc_valid;
       pin_alloc_pc = alloc_pc;
       pin_alloc_lqid = alloc_lqid;
@@ -2610,7 +2702,28 @@ module lepus_lap_tb;
     bench::clear_core_inputs();
     bench::compare_outputs();
     bench::observe_forwarding();
+    if (lap_gate_pkg::gate_errors >= mismatch_limit) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
     tick_pending = 1'b0;
+  end
+
+  // IDLE EDGES
+  // The pins are read at the rising edge, where the pin window holds them. The model's walk and
+  // the AXI responses are read at the falling edge, since both change at the rising one.
+  bit busy_before_edge = 1'b1;
+
+  always @(negedge clk)
+    busy_before_edge = !model.core_reset_seen || model.walk_active || dut_s_axi_bvalid || dut_s_axi_rvalid;
+
+  always @(posedge clk) begin
+    if (!pin_rst_n || busy_before_edge || pin_alloc_valid != 0 || pin_br_valid || pin_flush_valid ||
+        pin_train_valid != 0 || pin_probe_rsp_valid != 0 || pin_agu_valid != 0 ||
+        pin_s_axi_awvalid || pin_s_axi_wvalid || pin_s_axi_arvalid)
+      lap_gate_pkg::idle_edges = 0;
+    else
+      lap_gate_pkg::idle_edges++;
   end
 
   // Runs once per axi_clk cycle, just after its rising edge; the handshakes
@@ -2654,6 +2767,7 @@ module lepus_lap_tb;
     void'($value$plusargs("threshold=%h", threshold_setting));
     trace = $test$plusargs("trace");
     pin_window = $test$plusargs("pin_window");
+    gate_check = $test$plusargs("gate_check");
     void'($urandom(seed));
     $display("test %s seed %0d period %.3f ns", test, seed, period_ns);
     case (test)
@@ -2671,5 +2785,29 @@ module lepus_lap_tb;
     endcase
     bench::finish_test();
   end
+
+endmodule
+
+// ROOT CLOCK-GATE MONITOR
+// The enables are read at the falling edge, in the phase in which the cell's latch is open, and
+// both must be low once the ports have been idle for the drain.
+module lap_gate_monitor (
+  input wire CLK,
+  input wire ENA,
+  input wire SE
+);
+
+  import lap_gate_pkg::*;
+
+  initial gates_watched++;
+
+  always @(negedge CLK)
+    if (idle_edges >= GATE_DRAIN) begin
+      gate_checks++;
+      if (ENA !== 1'b0 || SE !== 1'b0) begin
+        gate_errors++;
+        $display("ERROR %.3f ns: root clock gate %m enabled after %0d idle edges", $realtime, idle_edges);
+      end
+    end
 
 endmodule
