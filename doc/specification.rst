@@ -574,16 +574,126 @@ views block M1 to M4. M8 and M9 carry only the power mesh.
 Power grid
 ----------
 
-The grid has M1 rails with M2 followpins, M5 and M6 straps, and an M7, M8 and
-M9 mesh. The macros get M5 straps across their M4 supply stripes. The block
-is fed from flip-chip bumps over it, VDD and VSS each on a 50 um pitch, which
-sign-off takes as source points on the M9 straps.
+The block is fed from flip-chip bumps over it. The grid has M1 rails with M2
+followpins, M5, M6 and M7 straps, and M8 and M9 straps at the layers'
+widest, which are the block's supply pins. The macros get M5 straps across
+their M4 supply stripes, which meet the core's M6.
 
-The static drop is held to 3% of the supply per rail at TT. The macros are
-counted at 3.0 mW per 256x64 and 2.0 mW per 64x64 macro (90 mW in all),
-which are estimates, since the views have no characterized power. The
-block's share of the drop is the whole 3%, because it is flat and the chip
-grid above the bumps is outside it.
+The static drop is held to 3% of the supply per rail at TT (21 mV of
+0.7 V). We aim at 2.5% (17.5 mV), so that the late change keeps the limit.
+
+Load
+~~~~
+
+Sign-off counted 278.6 mW on run 5: 226.6 mW in the macros and 52.0 mW in
+standard cells, or 398 mA per rail and 5.2 W/mm2 on average. Its macro
+figure is the macros' Liberty internal power (136.6 mW) plus the
+specification's estimates of 3.0 mW per 256x64 and 2.0 mW per 64x64 macro
+(90 mW). The estimates alone would give 142 mW, so the grid is designed for
+about twice the load that we expect. Over a 256x64 macro the density is
+12.4 W/mm2 (8.7 mW on 702 um2), and the value-buffer row and the
+checkpoint macro show the worst drop.
+
+Feed points
+~~~~~~~~~~~
+
+The bumps stand on a 30 um square lattice centred on the die, with VDD and
+VSS alternating, so each rail has 30 bumps and its nearest bump of the same
+rail lies 42.4 um away. A bump carries 13.3 mA on average. Its 16 um pad
+joins every M9 strap of its rail under it, which sign-off sees as a source
+point every 2 um along each such strap (16 points a bump). The chip must
+connect every bump of this lattice.
+
+Layers
+~~~~~~
+
+Sheet resistances are sign-off's: 0.40 ohm/sq on M7 to M9, 0.38 on M6,
+0.46 on M5, 0.83 on M2 and 1.27 on M1. A strap layer with a share f of its
+area on one rail conducts like a sheet of 0.40/f ohm/sq along its straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps per rail
+     - Share of the layer
+     - Along the straps
+     - Drop budget
+   * - M8, M9
+     - 2.0 um every 6.0 um (1.0 um apart, the spacing rule for wide wires)
+     - 67% (33% a rail)
+     - 1.2 ohm/sq
+     - 1.0%
+   * - M7
+     - 0.544 um every 10.8 um
+     - 10%
+     - 8.0 ohm/sq
+     - 0.4%
+   * - M6
+     - 0.288 um every 4.32 um
+     - 13%
+     - 5.7 ohm/sq
+     - 0.3%
+   * - M5
+     - 0.12 um every 2.16 um, over the macros too
+     - 11%
+     - 8.3 ohm/sq
+     - 0.2%
+   * - M1, M2
+     - 0.018 um rails on every row edge
+     - rails
+     - 28 ohm/um together
+     - 0.1%
+   * - vias V1 to V8
+     - arrays at every crossing of a rail's straps
+     -
+     -
+     - 0.5%
+
+The M8 and M9 budget is the spreading from a pad: with I the current of a
+bump, R the mesh's 1.2 ohm/sq, a = 8 um the pad's radius and b = 24 um the
+radius of a bump's share of the die, the drop is about
+I R / (2 pi) ln(b/a) = 2.8 mV, or 0.4%, on average, and about 2.5 times that
+under the value buffer. An M7 segment carries a macro's current for up to
+3 um to the nearest M8 strap (1.2 mA under a 256x64 macro, 0.74 ohm/um,
+2.5 mV at most). M6 and M5 carry it across at most half their pitch. A
+standard-cell rail carries 1.3 uA between M5 straps, a few microvolts.
+
+M7 also routes signals. Its straps take 10% of its tracks, as in run 5,
+where global routing used 49% of the rest. Straps every 5.4 um took the
+drop from 2.17% to 1.79% on the run 5 layout, but left 482 router
+violations on M6 and M7 in run 6, so M7 keeps the 10.8 um pitch.
+
+Trials on the run 5 layout, with sign-off's power and drop checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid and feed points
+     - VDD
+     - VSS
+   * - run 5: 1.6 um M8 and M9 straps every 25 um, 24 VDD and 18 VSS bumps
+       on a 50 um pitch, one point each
+     - 25.98%
+     - 20.19%
+   * - 2.0 um M8 and M9 straps every 5 um, same bumps
+     - 2.75%
+     - 4.09%
+   * - 2.0 um every 6 um, 16 um pads on a 36 um lattice (20 a rail)
+     - 2.10%
+     - 2.10%
+   * - same, 30 um lattice (30 a rail), M7 every 5.4 um
+     - 1.79%
+     - 1.64%
+   * - same, 30 um lattice, M7 every 10.8 um (the design)
+     - 2.17%
+     - 2.06%
+   * - same, 25 um lattice (42 a rail), M7 every 5.4 um
+     - 1.44%
+     - 1.33%
+
+The block's share of the drop is the whole 3%, because it is flat and the
+chip grid above the bumps is outside it.
 
 Timing budget
 -------------

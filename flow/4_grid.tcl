@@ -16,15 +16,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 rails with M2 followpins, M5 and M6 straps, and a mesh on M7, M8 and M9 that the bumps feed.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# M1 rails with M2 followpins, M5, M6 and M7 straps, and M8 and M9
+# at the layers' widest with the spacing that wires of 1 um and wider need. M8 and M9 are the
+# block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_strap_pitch / 2.0 - 0.544}] \
+    -pitch $m7_strap_pitch -offset 2.0
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer -width $top_strap_width -spacing $top_strap_spacing \
+        -pitch $top_strap_pitch -offset 2.0
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -46,33 +51,53 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # BUMPS
-# Flip-chip bumps on a 50 um pitch for each rail, set apart by a strap and half a pitch, each on
-# an M9 strap of its rail. Sign-off reads them as source points.
+# Flip-chip bumps on a square lattice with VDD and VSS alternating, centred on the die. A bump's
+# pad joins every M9 strap of its rail under it, so sign-off gets a source point on each such
+# strap every 2 um along the pad.
 set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
+foreach net {VDD VSS} {
+    set straps($net) {}
+    foreach port [[$block findNet $net] getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9"} {
+                    lappend straps($net) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                }
+            }
+        }
+    }
+    set straps($net) [lsort -real -unique $straps($net)]
+    set points($net) {}
+    set bumps($net) 0
+}
+set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+set reach [expr {$bump_pad / 2.0 - 1.0}]
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+        set x [expr {$first_x + $column * $bump_pitch}]
+        set y [expr {$first_y + $row * $bump_pitch}]
+        incr bumps($net)
+        foreach strap $straps($net) {
+            if {abs($strap - $x) > $reach} continue
+            for {set point [expr {$y - $reach}]} {$point <= $y + $reach + 1e-6} {set point [expr {$point + 2.0}]} {
+                lappend points($net) [format {["M9", %.3f, %.3f]} $strap $point]
+            }
+        }
+    }
+}
 set channel [open $flow_dir/power_sources.toml w]
-foreach net {VDD VSS} first {0 1} first_y {25.0 50.0} {
-    set straps {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        }
+foreach net {VDD VSS} {
+    if {![llength $points($net)]} {
+        error "no M9 strap of $net under a bump"
     }
-    set straps [lsort -real -unique $straps]
-    set points {}
-    foreach x [lrange $straps $first end] {
-        if {[llength $points] && $x - $last_x < $bump_pitch - 1.0} continue
-        set last_x $x
-        for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-            lappend points [format {["M9", %.3f, %.3f]} $x $y]
-        }
-    }
-    if {![llength $points]} {
-        error "no M9 strap on $net"
-    }
-    puts $channel "sources.$net = \[[join $points {, }]\]"
-    puts "$net: [llength $points] bumps on [llength $straps] straps"
+    puts $channel "sources.$net = \[[join $points($net) {, }]\]"
+    puts "$net: $bumps($net) bumps on a $bump_pitch um lattice, [llength $points($net)] source points"
 }
 close $channel
 

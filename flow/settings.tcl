@@ -21,7 +21,12 @@ set pin_layers_vertical {M5 M7}      ;# north and south edges
 
 # TAPS AND GRID
 set tap_distance 25
-set bump_pitch 50.0
+set m7_strap_pitch 10.8              ;# a tenth of M7 for supply
+set top_strap_width 2.0              ;# M8 and M9, the layers' widest
+set top_strap_spacing 1.0            ;# M8 and M9 spacing of wires 1 um and wider
+set top_strap_pitch 6.0
+set bump_pitch 30.0                  ;# bump lattice, VDD and VSS alternating
+set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.65
