@@ -13,13 +13,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Synthesis and layout see scan_en and test_mode free, so shift paths get their hold repair.
+# Synthesis sees scan_en and test_mode free, and layout scan_en, so shift paths get their hold repair.
 # A sign-off mode holds them at their functional values.
 set signoff_mode [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 if {$signoff_mode} {
     # Functional mode: scan shift is off.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: clock gates and reset synchronizers work as in the core.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {[info exists ::layout_flow] && $::layout_flow} {
+    # Layout holds test_mode too, since both sign-off modes hold it and none times a path from
+    # it. Left free, its path to the root clock gates' enables, which the tree clocks about
+    # 320 ps ahead of the registers, was the worst path of the layout (run 6).
     set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -3,6 +3,8 @@ set corners {SS FF}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+keep_port_buffers
+
 # BEFORE
 read_extracted 10_route
 puts [format "setup at SS before repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]

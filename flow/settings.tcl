@@ -53,5 +53,5 @@ set antenna_margin 10                ;# percent
 
 # REPAIR ON THE ROUTED DESIGN
 set routed_hold_margin 5             ;# ps, for the difference between the flow's extraction and sign-off's
-set routed_repair_rounds 3
+set routed_repair_rounds 5           ;# run 8 ended its third round 2.6 ps short
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold's own implant

@@ -39,6 +39,7 @@ if {$input eq "netlist"} {
 } else {
     read_db $flow_dir/$input.odb
 }
+set ::layout_flow 1
 read_sdc $::env(SDC)
 
 # WIRES
@@ -51,7 +52,7 @@ if {$input ne "netlist"} {
 
 # CELLS
 # Every flop is a scan flop from the swap on, and repair may size those only. No latches,
-# no weak cells, and one size of clock gate, as in synthesis.
+# no weak cells, and repair keeps the clock gates' sizes; only the tree stage upsizes leaf gates.
 set_dont_use {
     DFF* DHLx* DLLx*
     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
@@ -77,6 +78,7 @@ proc count_markers {file} {
 }
 
 # Extracted parasitics of the layout as it stands, written as NAME.spef and read for every corner.
+# The constraints are read again after them, since the port delays follow the clock arrival.
 proc read_extracted {name} {
     global platform flow_dir corners
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -84,6 +86,7 @@ proc read_extracted {name} {
     foreach corner $corners {
         read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $flow_dir/$name.spef
     }
+    read_sdc $::env(SDC)
 }
 
 # Each signal net's pins with their cells' places, to find the nets that an edit touched.
@@ -99,4 +102,19 @@ proc net_pins {block} {
         dict set pins [$net getName] [lsort $terms]
     }
     return $pins
+}
+
+# The buffer at each signal port, which sign-off asks for, stays through the repairs of the
+# routed stages. The routed repair took one away in run 7.
+proc keep_port_buffers {} {
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+            }
+        }
+    }
 }
