@@ -513,6 +513,63 @@ balanced to the ``clk`` tree at the registers that cross between them.
 In scan shift mode (``shift``) both clocks run at 10 ns, ``scan_en`` is high
 and ``test_mode`` is high.
 
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The tree is held to these figures at SS, TT and FF in both modes, on the
+final layout with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - insertion, mean arrival at the ``clk`` registers
+     - 475 ps
+     - 350 ps
+     - 280 ps
+   * - arrival of every ``clk`` and ``axi_clk`` register and macro clock
+       pin about that mean
+     - +-41.7 ps
+     - +-41.7 ps
+     - +-41.7 ps
+   * - clock-pin slew at registers, macros and clock gates
+     - 65 ps
+     - 55 ps
+     - 50 ps
+
+Port budgets count from the mean clock arrival at the registers, and
+sign-off holds the registers on port paths to 5% of the period about that
+mean. We hold every register to the same window (41.7 ps of 833 ps), so
+that any register can take a port path and the skew inside the block stays
+inside what hold repair covers. The window bounds the tree, so it is the
+same in shift mode, where the clocks are slower.
+
+Below the root clock-gate buffer the launch and capture clocks of a path
+diverge, and the 5% derate on each costs setup and hold 10% of that
+divergent insertion. Holding the cost to the tree builder's 30 ps skew
+target bounds the divergent part to 300 ps, which with the trunk of about
+175 ps from the pin to the root-gate buffer gives 475 ps at SS. TT and FF
+scale by the ratios of run 5 (0.737 and 0.588).
+
+Sign-off allows 60 ps of clock-pin slew at TT. We keep 5 ps of that for
+the difference between the flow's extraction and sign-off's (sign-off read
+52.5 ps where the flow read 50.7 ps in run 5), and scale SS and FF by the
+ratios of run 5 (1.19 and 0.91).
+
+The tree is built in this order: a buffer beside the clock pins of each
+macro, the root clock gates at the middle of the registers on one buffer of
+their own, each leaf clock gate from synthesis at the middle of the
+registers that it clocks, where registers that span over 40 um (width plus
+height) are split in halves until each group fits and each group gets a
+copy of the gate with the same enables, the tree, the next size (``ICGx2``) for a leaf
+gate whose output slew is over 30 ps at SS on the placement's estimate,
+delay buffers behind the root gates that keep their branches as the
+builder timed them, and a delay chain on ``axi_clk`` that
+brings its registers to the ``clk`` registers' mean.
+
 Timing is signed off at SS (0.63 V, 100 C) for setup and hold, and at FF for
 hold, with 25 ps setup and 8 ps hold uncertainty and 5% on-chip variation,
 10% on the macros, whose views are typical only. Every figure that rests on

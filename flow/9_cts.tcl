@@ -189,10 +189,69 @@ foreach buffer $macro_buffers {
 }
 puts "root clock gates: [llength $root_gates]"
 
+# LEAF CLOCK GATES
+# Global placement leaves a leaf gate from synthesis beside its enable logic, up to 125 um from
+# its registers (run 5), where its long gated net gave the latest and slowest clock pins. Each
+# leaf gate moves to the middle of its registers before the tree is built. Its enable is then
+# timed against the gated clock and repaired with the other paths.
+set leaf_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set x_sum 0.0
+    set y_sum 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set x_sum [expr {$x_sum + [$box xCenter]}]
+        set y_sum [expr {$y_sum + [$box yCenter]}]
+        incr loads
+    }
+    if {!$loads} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($x_sum / $loads - [$box getDX] / 2.0)}] [expr {round($y_sum / $loads - [$box getDY] / 2.0)}]
+    incr leaf_gates
+}
+detailed_placement
+check_placement
+puts "leaf clock gates moved to their registers: $leaf_gates"
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LEAF GATE DRIVE
+# The builder leaves a leaf gate near its registers unbuffered, and the one size of gate from
+# synthesis drove six registers with 62 ps of routed slew at SS (run 7). A gate over
+# clock_gate_slew on the placement's estimate takes the next size. Taken before the tree, the
+# larger gates led the builder to a longer branch for one spread group of registers (+60 ps,
+# run 10), so they are taken after it.
+proc pin_slew {name} {
+    set pin [get_pins $name]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+set upsized 0
+set upsized_gates {}
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+    if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
+    lappend leaf_gates $inst
+    if {[pin_slew "[string map {\\ {}} [$inst getName]]/GCLK"] <= $clock_gate_slew} continue
+    $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx1_} [[$inst getMaster] getName] ICGx2_]]
+    lappend upsized_gates $inst
+    incr upsized
+}
+estimate_parasitics -placement
+puts "leaf clock gates of the next size: $upsized"
+
+# Repair keeps the upsized gates.
+foreach inst $upsized_gates {
+    set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+}
 
 # GATES TO THE ROOT
 # The builder balances a gated branch by hanging its gate lower in the tree, so a gate whose

@@ -24,6 +24,9 @@ proc slew {pin} {
 # One line for a group of clock pins: the mean arrival, the first and last arrival from a
 # reference (the group's own mean unless given), and the worst slew.
 proc summary {label pins {reference ""}} {
+    if {![llength $pins]} {
+        error "no clock pins among the $label"
+    }
     set times [lmap pin $pins { arrival $pin }]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$reference eq ""} {
@@ -39,9 +42,19 @@ proc summary {label pins {reference ""}} {
 
 # CLOCK PINS
 set blocks {}
+set root_gates {}
+set leaf_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
     if {[[$inst getMaster] isBlock]} {
-        dict set blocks [string map {\\ {}} [$inst getName]] 1
+        dict set blocks $name 1
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+        if {[regexp {(^|\.)u_\w*gate\.u_icg$} $name]} {
+            lappend root_gates $pin
+        } else {
+            lappend leaf_gates $pin
+        }
     }
 }
 set registers {}
@@ -56,23 +69,20 @@ foreach clock {clk axi_clk} {
 foreach name [dict keys $blocks] {
     lappend macros {*}[get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock"]
 }
-set gates {}
-foreach cell [get_cells -hierarchical *u_icg] {
-    if {[regexp {(^|\.)u_\w*gate\.u_icg$} [get_full_name $cell]]} {
-        lappend gates [get_pins -of_objects $cell -filter "name == CLK"]
-    }
-}
 
+# The mode is the name of the constraints file (func, shift).
+set mode [file rootname [file tail $::env(SDC)]]
 set lines {}
-lappend lines "clock pins at $corner, [expr {$extracted ? "extracted" : "placed"}] (ps; arrival midway between early and late)"
+lappend lines "clock pins at $corner in $mode mode, [expr {$extracted ? "extracted" : "placed"}] (ps; arrival midway between early and late)"
 lappend lines ""
 lappend lines [format "%-22s %6s %8s %8s %8s %8s  %s" "" pins mean first last slew "worst slew at"]
 set core_mean [summary "clk registers" [dict get $registers clk]]
 summary "axi_clk registers" [dict get $registers axi_clk] $core_mean
 summary "macros" $macros $core_mean
-summary "root clock gates" $gates
-lappend lines "" "First and last count from the clk registers' mean for axi_clk and the macros, else from the"
-lappend lines "group's own mean. report_clock_skew counts the root clock gates too."
+summary "root clock gates" $root_gates
+summary "leaf clock gates" $leaf_gates
+lappend lines "" "First and last count from the clk registers' mean for registers and macros, and from the"
+lappend lines "group's own mean for clock gates. report_clock_skew counts the clock gates too."
 lappend lines ""
 foreach clock [dict keys $registers] {
     with_output_to_variable text { report_clock_skew -clock $clock -digits 1 }

@@ -43,6 +43,14 @@ set clock_max_skew 30                ;# ps
 set clock_delay_stage 22             ;# ps, one delay buffer at SS
 set clock_balance_rounds 4
 set clock_balance_tolerance 12       ;# ps
+set clock_gate_slew 30               ;# ps at SS on the placement estimate, leaf gate pins
+set clock_spread_share 0.05          ;# of the clk period, each side of the clk registers' mean arrival
+set clock_insertion_limit_SS 475     ;# ps, mean arrival at the clk registers
+set clock_insertion_limit_TT 350     ;# ps
+set clock_insertion_limit_FF 280     ;# ps
+set clock_slew_limit_SS 65           ;# ps at register, macro and clock gate clock pins
+set clock_slew_limit_TT 55           ;# ps
+set clock_slew_limit_FF 50           ;# ps
 set hold_margin 15                   ;# ps
 
 # ROUTING

@@ -12,7 +12,9 @@ from check_floorplan import SITE, box, read_lef, read_settings, statements  # no
 SLVT_LIMIT = 0.28                    # of standard cells, the specification's
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 CORNERS = ("SS", "TT", "FF")
-GROUPS = ("clk registers", "axi_clk registers", "macros", "root clock gates")
+MODES = ("func", "shift")
+SPREAD_GROUPS = ("clk registers", "axi_clk registers", "macros")
+GROUPS = SPREAD_GROUPS + ("root clock gates", "leaf clock gates")
 NUMBER = r"(-?\d+\.\d+)"
 
 
@@ -191,24 +193,29 @@ SKEW_LINES = [
     rf"^\s*{NUMBER} setup skew$",
 ]
 NOTES = [
-    "First and last count from the clk registers' mean for axi_clk and the macros, else from the",
-    "group's own mean. report_clock_skew counts the root clock gates too.",
+    "First and last count from the clk registers' mean for registers and macros, and from the",
+    "group's own mean for clock gates. report_clock_skew counts the clock gates too.",
 ]
 
 
-def read_clock_report(path, corner):
-    """Groups and report_clock_skew figures of one corner's clock report. Any line it does not know fails."""
+def clock_report_name(corner, mode):
+    return f"clocks_{corner}.txt" if mode == "func" else f"clocks_{corner}_{mode}.txt"
+
+
+def read_clock_report(path, corner, mode):
+    """Groups and report_clock_skew figures of one corner and mode. Any line it does not know fails."""
     if not path.is_file():
         raise Failed(f"missing clock report {path}")
     lines = path.read_text().splitlines()
     if not lines:
         raise Failed(f"{path} is empty")
-    header = re.match(r"^clock pins at (\w+), (extracted|placed) \(ps; arrival midway between early and late\)$", lines[0])
+    header = re.match(r"^clock pins at (\w+) in (\w+) mode, (extracted|placed) "
+                      r"\(ps; arrival midway between early and late\)$", lines[0])
     if not header:
         raise Failed(f"{path} line 1 is not a clock report header: {lines[0][:80]}")
-    if header.group(1) != corner:
-        raise Failed(f"{path} is for {header.group(1)}, not {corner}")
-    if header.group(2) != "extracted":
+    if header.group(1) != corner or header.group(2) != mode:
+        raise Failed(f"{path} is for {header.group(1)} in {header.group(2)} mode, not {corner} in {mode} mode")
+    if header.group(3) != "extracted":
         raise Failed(f"{path} was timed from placement estimates, not the final parasitics")
 
     groups, skews, notes, columns = {}, {}, 0, False
@@ -258,69 +265,117 @@ def read_clock_report(path, corner):
     return groups, skews
 
 
-def check_clocks(report, reports_dir, settings):
-    report.line("CLOCKS")
+def read_clock_period(path):
+    """The clk period of the functional constraints, in ps."""
+    for line in open(path):
+        if re.match(r"^\s*create_clock\b", line) and re.search(r"-name\s+clk\b", line):
+            match = re.search(r"-period\s+(\d+(\.\d*)?)\b", line)
+            if match:
+                return float(match.group(1))
+    raise Failed(f"{path} creates no clock clk with a period")
+
+
+def read_clock_limits(settings):
+    names = ["clock_spread_share"]
+    names += [f"clock_{kind}_limit_{corner}" for kind in ("insertion", "slew") for corner in CORNERS]
+    missing = [name for name in names if name not in settings]
+    if missing:
+        raise Failed(f"the flow settings lack {', '.join(missing)}")
     try:
-        max_skew = float(settings["clock_max_skew"])
-        tolerance = float(settings["clock_balance_tolerance"])
-    except (KeyError, ValueError):
-        raise Failed("the flow settings lack clock_max_skew or clock_balance_tolerance")
-    # The tree builder is held to clock_max_skew. The flow then moves the root clock gates and delays
-    # each gated branch until its mean lies within half the balance tolerance of the builder's timing,
-    # so two branches may end a whole tolerance further apart. TT and FF get the same bound.
-    limit = max_skew + tolerance
-    report.line(f"spread limit {limit:.1f} ps at every corner: clock_max_skew {max_skew:g} ps "
-                f"plus clock_balance_tolerance {tolerance:g} ps")
-    report.line("arrival in ps; first and last from the clk registers' mean; spread taken with the clk registers")
-    report.line()
-    report.line(f"{'corner':<7}{'group':<19}{'pins':>6}{'insertion':>11}{'offset':>8}{'first':>8}{'last':>8}"
-                f"{'spread':>8}{'slew':>7}")
+        return {name: float(settings[name]) for name in names}
+    except ValueError:
+        raise Failed("a clock limit in the flow settings is not a number")
 
-    over, broken, slews, tool_skews = [], [], [], []
+
+def check_clocks(report, reports_dir, settings, period):
+    report.line("CLOCKS")
+    limits = read_clock_limits(settings)
+    # Shift keeps the window of the functional clk period, because the window bounds the tree that
+    # both modes share, not the timing of the mode.
+    window = limits["clock_spread_share"] * period
+    insertion = {corner: limits[f"clock_insertion_limit_{corner}"] for corner in CORNERS}
+    slew = {corner: limits[f"clock_slew_limit_{corner}"] for corner in CORNERS}
+    report.line(f"spread window +-{window:g} ps about the clk registers' mean: clock_spread_share "
+                f"{limits['clock_spread_share']:g} of the {period:g} ps clk period, in both modes")
+    report.line("insertion limit on the clk registers' mean: "
+                + ", ".join(f"{corner} {insertion[corner]:g} ps" for corner in CORNERS))
+    report.line("slew limit on register, macro and clock gate clock pins: "
+                + ", ".join(f"{corner} {slew[corner]:g} ps" for corner in CORNERS))
+    report.line("arrival in ps; first and last from the clk registers' mean, left blank for clock gates")
+    report.line()
+    report.line(f"{'corner':<7}{'mode':<7}{'group':<19}{'pins':>6}{'mean':>8}{'first':>8}{'last':>8}{'slew':>7}")
+
+    outside, late, slow, broken, skews = [], [], [], [], []
+    widest, deepest, slowest = [0.0, 0.0], {}, {}
     for corner in CORNERS:
-        try:
-            groups, skews = read_clock_report(reports_dir / f"clocks_{corner}.txt", corner)
-        except Failed as error:
-            broken.append(str(error))
-            report.line(f"{corner:<7}no figures: {error}")
-            continue
-        core = groups["clk registers"]
-        for label in ("clk registers", "axi_clk registers", "macros"):
-            group = groups[label]
-            spread = max(group["last"], core["last"]) - min(group["first"], core["first"])
-            report.line(f"{corner:<7}{label:<19}{group['pins']:>6}{group['mean']:>11.1f}{group['mean'] - core['mean']:>8.1f}"
-                        f"{group['first']:>8.1f}{group['last']:>8.1f}{spread:>8.1f}{group['slew']:>7.1f}")
-            if spread > limit and (group is core or spread > core["last"] - core["first"]):
-                over.append(f"{corner} {label} {spread:.1f} ps")
-        worst = max(groups.values(), key=lambda group: group["slew"])
-        slews.append((corner, worst["slew"], worst["at"]))
-        tool_skews.append(f"{corner} clk {skews['clk']:.1f} ps, axi_clk {skews['axi_clk']:.1f} ps")
-    report.line()
-    for corner, slew, pin in slews:
-        report.line(f"worst clock-pin slew at {corner}: {slew:.1f} ps at {pin}")
-    if tool_skews:
-        report.line("report_clock_skew setup skew, root clock gates included: " + "; ".join(tool_skews))
-    report.line()
+        for mode in MODES:
+            name = clock_report_name(corner, mode)
+            try:
+                groups, tool_skews = read_clock_report(reports_dir / name, corner, mode)
+            except Failed as error:
+                broken.append((name, str(error)))
+                report.line(f"{corner:<7}{mode:<7}no figures: {error}")
+                continue
+            for label in GROUPS:
+                group = groups[label]
+                edges = f"{group['first']:>8.1f}{group['last']:>8.1f}" if label in SPREAD_GROUPS else " " * 16
+                report.line(f"{corner:<7}{mode:<7}{label:<19}{group['pins']:>6}{group['mean']:>8.1f}{edges}"
+                            f"{group['slew']:>7.1f}")
+                if label not in SPREAD_GROUPS:
+                    continue
+                if group["first"] < -window:
+                    outside.append(f"{corner} {mode} {label} first {group['first']:+.1f} ps")
+                if group["last"] > window:
+                    outside.append(f"{corner} {mode} {label} last {group['last']:+.1f} ps")
+                widest = [min(widest[0], group["first"]), max(widest[1], group["last"])]
 
-    if broken or over:
-        over = [f"over {limit:.1f} ps: " + ", ".join(over)] if over else []
-        report.verdict("FAIL", "clock spread", "; ".join(over + broken))
+            mean = groups["clk registers"]["mean"]
+            deepest[corner] = max(deepest.get(corner, mean), mean)
+            if mean > insertion[corner]:
+                late.append(f"{corner} {mode} {mean:.1f} ps (limit {insertion[corner]:g})")
+
+            worst = max(group["slew"] for group in groups.values())
+            slowest[corner] = max(slowest.get(corner, worst), worst)
+            slow += [f"{corner} {mode} {label} {group['slew']:.1f} ps at {group['at']}"
+                     for label, group in groups.items() if group["slew"] > slew[corner]]
+            skews.append(f"{corner} {mode} clk {tool_skews['clk']:.1f} ps, axi_clk {tool_skews['axi_clk']:.1f} ps")
+    report.line()
+    if skews:
+        report.line("report_clock_skew setup skew, clock gates included:")
+        for line in skews:
+            report.line(f"  {line}")
+        report.line()
+
+    unread = [f"no figures from {len(broken)} of {len(CORNERS) * len(MODES)} clock reports ("
+              + ", ".join(name for name, _ in broken) + ")"] if broken else []
+    if outside or broken:
+        text = [f"outside +-{window:g} ps: " + ", ".join(outside)] if outside else []
+        report.verdict("FAIL", "clock spread", "; ".join(text + [error for _, error in broken]))
     else:
-        report.verdict("PASS", "clock spread", f"clk registers, axi_clk registers and macros within {limit:.1f} ps "
-                       "at SS, TT and FF")
-    if broken:
-        report.verdict("FAIL", "clock slew", f"no figures from {len(broken)} of {len(CORNERS)} clock reports")
+        report.verdict("PASS", "clock spread", f"clk registers, axi_clk registers and macros within +-{window:g} ps of the "
+                       f"clk registers' mean at SS, TT and FF in func and shift (first {widest[0]:+.1f} ps, "
+                       f"last {widest[1]:+.1f} ps)")
+    if late or broken:
+        text = ["over the corner's limit: " + ", ".join(late)] if late else []
+        report.verdict("FAIL", "clock insertion", "; ".join(text + unread))
     else:
-        worst = ", ".join(f"{slew:.1f} ps at {corner}" for corner, slew, _ in slews)
-        report.verdict("REPORT", "clock slew", f"worst {worst}; the sign-off run judges Liberty's and the clock slew limits")
+        figures = ", ".join(f"{deepest[corner]:.1f} ps at {corner} (limit {insertion[corner]:g})" for corner in CORNERS)
+        report.verdict("PASS", "clock insertion", f"clk registers' mean {figures}, worst of func and shift")
+    if slow or broken:
+        text = ["over the corner's limit: " + ", ".join(slow)] if slow else []
+        report.verdict("FAIL", "clock slew", "; ".join(text + unread))
+    else:
+        figures = ", ".join(f"{slowest[corner]:.1f} ps at {corner} (limit {slew[corner]:g})" for corner in CORNERS)
+        report.verdict("PASS", "clock slew", f"worst clock pin {figures}, worst of func and shift")
 
 
 def main():
     here = Path(__file__).resolve().parent.parent
-    parser = argparse.ArgumentParser(description="SLVT share, utilization and clock spread of the final layout")
-    parser.add_argument("flow_dir", help="folder with final.def and reports/clocks_{SS,TT,FF}.txt")
+    parser = argparse.ArgumentParser(description="SLVT share, utilization and clock tree of the final layout")
+    parser.add_argument("flow_dir", help="folder with final.def and reports/clocks_{SS,TT,FF}[_shift].txt")
     parser.add_argument("--only", default="slvt,utilization,clocks", help="comma-separated checks")
     parser.add_argument("--settings", default=here / "flow" / "settings.tcl")
+    parser.add_argument("--constraints", default=here / "constraints" / "func.sdc", help="source of the clk period")
     parser.add_argument("--report", help="also write the report to this file")
     args = parser.parse_args()
     checks = args.only.split(",")
@@ -359,9 +414,10 @@ def main():
     # Clock reports
     if "clocks" in checks:
         try:
-            check_clocks(report, flow_dir / "reports", read_settings(args.settings))
+            check_clocks(report, flow_dir / "reports", read_settings(args.settings), read_clock_period(args.constraints))
         except (Failed, OSError) as error:
-            report.verdict("FAIL", "clock spread", str(error))
+            for verdict in ("clock spread", "clock insertion", "clock slew"):
+                report.verdict("FAIL", verdict, str(error))
 
     return report.close()
 
