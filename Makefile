@@ -13,6 +13,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include flow/layout_checks.mk
 include scripts/sim_checks.mk
 
@@ -36,6 +37,7 @@ early: $(BUILD)/flow/place.def
 
 check-floorplan: $(BUILD)/flow/place.def
 	python3 flow/check_floorplan.py $(BUILD)/flow
+	$(MAKE) --no-print-directory check-bumps
 
 # ROUTED DESIGN CHECKS
 check-route: $(BUILD)/flow/final.def
@@ -51,7 +53,7 @@ ci:
 # SIGN-OFF
 # Four jobs at most, since a whole run at this size needs most of the memory of a 48 GB machine.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_CHECKS ?= check-route check-layout scan-shift reset-x idle-power
+SIGNOFF_CHECKS ?= check-route check-layout check-views scan-shift reset-x idle-power
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0

@@ -111,3 +111,12 @@ plusargs = ["+test=idle +gate_check", "+test=workload +gate_check", "+test=open 
 module = "lap_table_bank"
 text = ["if (entry_age[4*slot +: 4] != 4'd15)"]
 reason = "no queue entry gets older than 9 in the age logic: the oldest entry is read at age 8 at the latest and written at age 10, and a younger one is at most 3 when the older leaves (Lepus-LAP Testbench, section Coverage)"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/lepus_lap.lef"
+built = "build/views/lepus_lap.lef"
+
+[[rebuilt]]
+committed = "views/lepus_lap_*.lib"
+built = "build/views/lepus_lap_*.lib"
