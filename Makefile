@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/layout_checks.mk
 include scripts/sim_checks.mk
+include eco/eco.mk
 
 .PHONY: all lint bench function early check-floorplan check-route ci signoff clean
 

@@ -4,7 +4,10 @@ Lepus-LAP Design Review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by reading concrete cases through it: ordinary operation, limits
 and mode changes, and budgets. A second reading of the plan added cases 15
-to 17, and our own reading during the specification added case 18. Each
+to 17, and our own reading during the specification added case 18. The
+late change to the APT replacement rule got the same review before its
+patch, against the requirements and the specification, which added cases
+19 to 24. Each
 row gives the failing case, its severity, the change to the plan and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=...``) in the top-level testbench.
@@ -155,3 +158,68 @@ test or run that covers it. Bench runs are named by their plusargs
      - The APT update is a read-modify-write through the same queue as the
        LHT, with the rule in ``lap_apt_update`` beside each bank.
      - ``test=review`` and ``test=workload``, and the late change itself.
+   * - 19
+     - The late rule read "confident" as a confidence above 0, apart from
+       the probe rule, so an entry that no longer probes still held its row
+       against every other load.
+     - serious
+     - An entry is kept on a tag miss when it is valid, above confidence 0
+       and at least the APT threshold (the core copy), so
+       ``lap_apt_update`` takes the threshold. At threshold 0 an entry at
+       confidence 0 still probes but is replaced.
+     - ``test=apt_keep`` of the late change, also run by ``test=review``:
+       at thresholds 0, 1, 2 and 7 a confident entry keeps its row down to
+       the lowest kept confidence, and the other load takes it at the next
+       training.
+   * - 20
+     - The rule was to change in one ``lap_apt_update`` per APT bank, but
+       each bank has three, one on the macro output and one for each queue
+       slot's pending input, 48 in all. A slot left on the old rule
+       replaces a confident entry.
+     - serious
+     - All 48 instances (``u_update_read``, ``u_update_slot0`` and
+       ``u_update_slot1`` of ``apt[N].u_bank.apt_rule``) take the threshold,
+       and the layout's patch finds all 48 by query.
+     - ``test=apt_keep``: in each of the 16 APT banks two rows take both
+       queue slots, so that every instance applies a kept and a replacing
+       miss.
+   * - 21
+     - Merged inputs of one queue entry were taken to be all hits or all
+       misses, but a run of kept misses can be followed by one replacing
+       miss and then hits.
+     - serious
+     - The inputs of an entry are applied in the order in which they
+       entered, each to the word that the one before left.
+     - ``test=apt_keep``: (U, AU, 0) with two merged (T, A1) gives
+       (T, A1, 1), (U, AU, 1) with merged (T, A1) and (T, A2) gives
+       (U, AU, 0) and then (T, A2, 0), and a kept and a replacing miss
+       merged in one entry.
+   * - 22
+     - Every training that reached the APT queue was to write its row, but
+       a flush or the walk can empty an entry before its write, and merged
+       trainings share one write.
+     - minor
+     - Every entry that is not killed by a flush or emptied by the walk
+       writes its row once, and a confident miss writes the entry back with
+       confidence - 1.
+     - ``test=apt_keep``: trainings whose entry a flush kills leave the row
+       as it was, and one flushed after its write has lowered it.
+   * - 23
+     - The interface gave no outcome for two loads that train one APT row
+       with different tags.
+     - minor
+     - A row in the Lepus-LAP Interface, section Where requests meet: the
+       resident at or above the threshold keeps the row and loses one
+       confidence per foreign training, and the other load takes it below
+       the threshold, or at 0 for thresholds 0 and 1.
+     - ``test=apt_keep``: two loads in turn, and confident misses down to
+       the replacement.
+   * - 24
+     - A second input that merges up to the read is held with the word and
+       applied at the write or the next merge, so with a threshold in the
+       rule the edge of that application is visible at the ports.
+     - minor
+     - The specification and the model apply a held input at the edge of
+       the write or the next merge, with the threshold of that edge.
+     - ``test=apt_keep``: the threshold falls from 2 to 1 while an entry
+       holds its second input.
