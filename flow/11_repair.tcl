@@ -42,6 +42,59 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""}
     puts "nets routed again after repair: $rerouted"
 }
 
+# LAST FIXES
+# A hold miss that the rounds leave (one of 0.3 ps in run 15) gets a buffer in front of its
+# register where setup has room for it, and the two nets are routed again.
+read_extracted 11_repair_rounds
+set block [ord::get_db_block]
+set hold_buffers {}
+foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold >= $routed_hold_floor} continue
+    set setup [get_property $pin slack_max]
+    set name [get_full_name $pin]
+    if {$setup < $hold_fix_setup} {
+        puts [format "hold at %s: %.1f ps, setup %.1f ps, left as it is" $name $hold $setup]
+        continue
+    }
+    lappend hold_buffers [list $pin $hold $setup]
+}
+if {[llength $hold_buffers]} {
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    foreach fix $hold_buffers index [lsearch -all $hold_buffers *] {
+        lassign $fix pin hold setup
+        set register [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+        set iterm [$register findITerm [get_property $pin lib_pin_name]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hold_fix_buffer] hold_fix_buffer_$index]
+        set net [odb::dbNet_create $block hold_fix_$index]
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $buffer setLocation {*}[$register getLocation]
+        $buffer setPlacementStatus PLACED
+        puts [format "hold at %s: %.1f ps, setup %.1f ps, buffer in front" [get_full_name $pin] $hold $setup]
+    }
+    detailed_placement
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    file delete $flow_dir/reports/fix_route_drc.rpt
+    detailed_route -output_drc $flow_dir/reports/fix_route_drc.rpt -verbose 1
+}
+puts "hold buffers of the last fixes: [llength $hold_buffers]"
+
 # FILL
 # Cells that repair moved or added leave gaps in the rows.
 filler_placement $fill_cells

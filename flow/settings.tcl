@@ -62,4 +62,7 @@ set antenna_margin 10                ;# percent
 # REPAIR ON THE ROUTED DESIGN
 set routed_hold_margin 5             ;# ps, for the difference between the flow's extraction and sign-off's
 set routed_repair_rounds 5           ;# run 8 ended its third round 2.6 ps short
+set routed_hold_floor 2.0            ;# ps of extracted hold under which the last fixes add a buffer
+set hold_fix_setup 25.0              ;# ps of setup that such a buffer needs at its register
+set hold_fix_buffer BUFx2_ASAP7_75t_R
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each threshold's own implant
