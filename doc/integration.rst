@@ -1,0 +1,328 @@
+Lepus-LAP Integration
+=====================
+
+Lepus-LAP is the context-based load-address predictor that sits beside the
+load pipes of each server core, with rename to the north and the load/store
+unit (L1D probe port, AGU, forwarding and training) to the south. It is one
+flat ASAP7 block at 1.2 GHz with 33 SRAM macros, a die of 292.896 x
+184.680 um (54,092 um2) around a core of 288.58 x 180.36 um. The outline
+and the pins are fixed from run 5 on. Port behaviour is given in the
+Lepus-LAP Interface and the design in the Lepus-LAP Specification.
+
+Pins by edge
+------------
+
+Every signal pin lies on the die edge. Counts and positions are taken from
+the pin shapes of the run 16 abstract. The pins have not moved since run 5.
+
+.. table::
+
+   =====  ============================================================  ====  ======
+   Edge   Port groups                                                   Pins  Layers
+   =====  ============================================================  ====  ======
+   North  ``alloc_*`` (rename), ``br_*``, ``flush_*``                   253   M5, M7
+   South  ``train_*``, ``agu_*``, ``fwd_*``, ``probe_rsp_*``,           1096  M5, M7
+          ``probe_req_*`` (load/store unit)
+   West   ``s_axi_*``, ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``,  144   M4, M6
+          ``scan_*``, ``test_mode``
+   East   none                                                          0
+   =====  ============================================================  ====  ======
+
+On the north edge the branch and flush pins lie over the checkpoint macro
+(x = 10.2 to 49.6 um), and allocation port p over the p-th quarter of the
+LHT row (x = 87.6 to 197.9 um). The south pins run from x = 94.7 to
+181.1 um, west to east: training, the AGU and forward pins of pipes 0 and
+1, probe data, pipes 2 and 3, and the probe requests. The west pins lie at
+y = 44.2 to 66.0 um, between the APT 0-3 column and the APT 8-11 pairs,
+with the clock and reset pins side by side on M4 at y = 61.9 to 62.2 um.
+The AGU address runs from the pin straight to the read address of its
+value-buffer bank, so the parent should bring each pipe's wires to its own
+stretch. Budgets are given per edge in the Lepus-LAP Interface.
+
+Supply connection
+-----------------
+
+VDD and VSS are the block's only supply pins. They are the M8 and M9
+straps of the grid, 2.0 um wide (the layers' widest) and 1.0 um apart, with
+the rails alternating, so each rail has a strap every 6 um on each layer.
+The run 16 layout and its abstract have 48 M9 straps (vertical) and 30 M8
+straps (horizontal) per rail.
+
+The block is fed from flip-chip bumps over it. The bumps stand on a 30 um
+square lattice centred on the die, 10 columns by 6 rows, with VDD and VSS
+alternating, so each rail has 30 bumps and its nearest bump of the same
+rail lies 42.4 um away. The bump at the south-west corner, centred at
+(11.448, 17.340) um, is VDD. Each bump has a 16 um pad that joins every
+M9 strap of its rail under it. The block draws no pads, so the pads and
+their vias down to M9 belong to the parent. Sign-off feeds each rail at
+its bumps only, as ideal sources, with a point every 2 um along each M9
+strap under a pad. That is 8 points on each of the two straps under a pad,
+16 a bump and 480 a rail (run 16).
+
+.. table:: Load and drop
+
+   =============================================  ======================  =========================
+   Figure                                         Value                   Source
+   =============================================  ======================  =========================
+   power counted by sign-off, TT, workload        278.6 mW                run 5, whole sign-off run
+   of it in the macros                            226.6 mW                run 5
+   current per rail, per bump on average          398 mA, 13.3 mA         run 5
+   static drop limit per rail at TT               3% (21 mV of 0.7 V)     specification, aim 2.5%
+   static drop, present grid on the run 5 layout  2.17% VDD, 2.06% VSS    sign-off's drop check
+   static drop, run 5 grid (open)                 25.98% VDD, 20.19% VSS  run 5, whole sign-off run
+   =============================================  ======================  =========================
+
+The counted power is pessimistic. Sign-off's macro figure is the macros'
+Liberty internal power (136.6 mW) plus the specification's estimates of
+3.0 mW per 256x64 and 2.0 mW per 64x64 macro (90 mW). The estimates alone
+would give 142 mW, so the grid carries about twice the load that we
+expect.
+
+The 3% belongs to the block alone. The block is flat, so no lower level
+shares it, and the chip's grid above the bumps is outside it. The parent
+must:
+
+* connect every bump of the lattice to its rail, with its 16 um pad over
+  the block's M9 straps of that rail
+* budget its own drop from the supply down to the bumps apart from the
+  block's 3%
+* route nothing over the block, since the abstract blocks M1 to M9 over the
+  whole die and the parent reaches the block only at its edge pins and its
+  supply pins
+
+Clocks
+------
+
+``clk`` is the core clock, 833 ps (1.2 GHz). ``axi_clk`` is ``clk``
+divided by two outside the block, 1666 ps, with its rising edges aligned
+with those of ``clk`` at the pins. The block times every path between the
+two as a synchronous path of one ``clk`` period, so a misalignment of the
+two pins adds straight to the skew of those paths. The block's
+constraints declare ``axi_clk`` as generated from the ``clk`` pin at its own
+pin. At the parent the divider's output takes that role.
+
+The 33 macros hang on the register tree of ``clk``. The ``axi_clk`` tree is
+balanced to the ``clk`` registers' mean arrival. The tree is held to the
+targets of the Lepus-LAP Specification, section Clock tree targets. The
+figures below are the flow's own, with extracted parasitics, on the run 16
+layout, which has the placement and clock tree of run 8.
+
+.. table:: Clock pins inside the block, run 16, func mode (ps)
+
+   ==================================================  ===========  ===========  ===========
+   Figure                                              SS           TT           FF
+   ==================================================  ===========  ===========  ===========
+   insertion, mean arrival at the ``clk`` registers    418.4        313.4        253.7
+   insertion target                                    475          350          280
+   ``clk`` registers, first and last about the mean    -19.8/+40.9  -13.7/+35.5  -10.9/+32.2
+   ``axi_clk`` registers, mean arrival                 431.2        315.8        248.3
+   macro clock pins, first and last about that mean    -18.1/+16.5  -12.8/+12.7  -9.7/+13.1
+   window about the mean (target)                      +-41.7       +-41.7       +-41.7
+   worst clock-pin slew at registers and macros        45.9         40.8         38.8
+   worst clock-pin slew at the leaf clock gates        89.2         81.4         79.0
+   slew target                                         65           55           50
+   ==================================================  ===========  ===========  ===========
+
+Run 16 meets the insertion and window targets. One leaf clock gate
+(``clockgate$_2130``) is over the slew target at every corner, and this
+item stays open. Before the tree was redone, the whole sign-off run of run
+5 read a mean ``clk`` arrival of 451.7 ps at SS and a clock latency of
+460.0 ps (the ``axi_clk`` registers at SS).
+
+Port budgets count from the mean arrival at the block's registers, not from
+the clock pin. The parent must therefore balance its own sinks that talk to
+the block against the block's insertion, so that its registers see the
+clock edge when the block's registers do. Left unbalanced, the block's
+inputs would miss hold by up to about the insertion, as the hold figures
+of the Liberty views show.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk``
+domain. Both are active low and asynchronous at the pin, and each passes a
+two-stage synchronizer in its own domain. Inside the block, the wire from
+each pin to its synchronizer is bounded to one period of its own clock.
+Both clocks must run during reset, and the sequence is:
+
+1. Assert both resets for at least 4 cycles of their own clock (3.33 ns for
+   ``rst_n``, 6.66 ns for ``axi_rst_n``). The registers take their reset
+   values from the third edge at which the pin is sampled low.
+2. Release them in either order. A domain leaves reset after the second
+   edge at which its pin is sampled high. No port accepts a transfer while
+   the logic behind it is in reset.
+3. After the core reset the invalidate walk clears the LHT and APT at the
+   next 256 ``clk`` edges. Allocations and training in that time are
+   dropped and counted, so predictions start after the walk.
+
+Either domain may be reset alone, as the Lepus-LAP Interface describes in
+section Reset of one domain alone. ``axi_rst_n`` alone returns CTRL and
+THRESHOLD to their reset values and abandons an AXI transfer in progress
+without a response.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, 16,077 of them in 16 chains, stitched
+by location after global placement. No chain crosses a clock or ends on a
+synchronizer's first stage, so no lockup latch is needed. In
+``test_mode`` the reset synchronizers are bypassed and every clock gate is
+opened by ``scan_en``.
+
+.. table:: Chains, run 16
+
+   ====================  ===========  ==========
+   Chain                 Clock        Flip-flops
+   ====================  ===========  ==========
+   0                     ``axi_clk``  75
+   3, 8, 13              ``clk``      1,066
+   the other 12          ``clk``      1,067
+   ====================  ===========  ==========
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Each flip-flop passes
+its inverted output to the next, so a chain of odd length delivers its
+pattern inverted and the three chains of 1,066 in phase. A full load takes
+1,067 shift cycles.
+
+In shift mode both clocks run at 10 ns from one source with aligned edges,
+``scan_en`` and ``test_mode`` are high, and every port has 4 ns outside
+in each direction. In functional mode the parent must hold ``scan_en`` and
+``test_mode`` low, as sign-off's functional mode and the equivalence
+proofs do.
+
+Timing views
+------------
+
+The hand-off views are written by ``make views`` from one routed layout,
+each in a layout session of its own:
+
+* a LEF abstract with the size, the signal pins on the edge, VDD and VSS on
+  M8 and M9, and every layer that the block uses blocked over the whole die
+* Liberty at SS, TT and FF, each corner written in its own session, on that
+  corner's parasitics, from the functional SDC without its
+  ``set_driving_cell`` lines
+* SPEF at SS, TT and FF from the platform's one set of extraction rules, so
+  the three are equal
+* the ``func`` and ``shift`` SDC, read on the final database with its SS
+  parasitics and written again, with each port delay tied to a register
+  clock pin near the mean arrival
+* the final netlist without taps, fill and decaps, which the parent links
+  with Liberty alone, and the GDS
+
+The driving-cell lines are left out because the timing model would count
+the clock port's driving cell into every arc. One corner to a session keeps
+the fast model from taking the slow corner's clock-to-output, which would
+hide hold misses at the parent.
+
+The views come from the closed database of the flow. The late change's
+stage builds its ECO database from that one, and its views are written by
+the same target pointed at it (``VIEWS_SOURCE``) with the patched
+constraints. Sign-off compares the committed LEF and Liberty with those
+just built, and holds the Liberty figures to 1%. The committed LEF and
+Liberty views were written from the run 16 layout, the closed one.
+
+.. table:: Liberty figures of the run 16 views (ps), at 20 ps clock and data transitions and 5 fF
+
+   ==========================================  ==============  ==============  ==============
+   Figure                                      SS              TT              FF
+   ==========================================  ==============  ==============  ==============
+   ``clk`` tree path, least to most            360.1 to 477.8  276.1 to 361.9  226.5 to 295.8
+   minimum ``clk`` period                      832.2           765.1           739.0
+   clock to output, ``probe_req_*``            529.9 to 749.5  396.9 to 529.8  319.9 to 406.5
+   clock to output, ``fwd_*``                  532.1 to 707.7  392.9 to 511.4  310.3 to 412.9
+   clock to output, ``s_axi_*`` (``axi_clk``)  533.7 to 753.4  388.2 to 530.0  302.2 to 409.1
+   worst setup, ``clk`` inputs                 19.0            20.3            40.4
+   worst hold, ``clk`` inputs                  353.8           270.6           221.0
+   worst setup, ``s_axi_*`` inputs             293.6           178.8           120.9
+   worst hold, ``s_axi_*`` inputs              323.4           244.3           196.2
+   ==========================================  ==============  ==============  ==============
+
+Every figure is taken at the clock pin and includes the block's
+insertion. A range runs from the least early arc to the greatest late arc,
+over rise and fall.
+
+Port latencies
+--------------
+
+Cycles count rising edges of ``clk``. An input in cycle n is sampled at
+edge n+1, and a registered output updated at edge n is seen in cycle n.
+
+.. table::
+
+   =================================  =====================================  ===========================
+   From                               To                                     Latency
+   =================================  =====================================  ===========================
+   allocation in cycle 0              its probe request at the port          cycle 7, for one cycle only
+   probe request accepted in cycle n  its probe data on the same probe port  cycle n+4 exactly, or never
+   probe data in cycle m              an AGU check that can forward it       cycle m+1 or later
+   AGU address in cycle 0             ``fwd_hit`` and ``fwd_data``           cycle 2
+   training in cycle 0                the LHT and APT update queues          from edge 3
+   AXI write of CTRL or THRESHOLD     the core's copy                        the next ``clk`` edge
+   =================================  =====================================  ===========================
+
+A queued training is written at its bank's next idle or forced write. A
+load whose probe is accepted at once can therefore forward from an AGU
+check in cycle 12 after its allocation, with the word at the port in cycle
+14. The bench of run 5 measured 7 cycles from allocation to probe and 2
+from AGU address to forwarded data. The rules behind these figures are in
+the Lepus-LAP Interface, sections Probe handshake and Where requests meet,
+and in the Lepus-LAP Specification, sections Pipeline, Value buffer and
+In-flight table and training.
+
+Sign-off status
+---------------
+
+Signed off
+~~~~~~~~~~
+
+The whole sign-off run of run 16, the closed layout, is recorded in
+runs/signoff.csv and in the Lepus-LAP Runs, run 16. On that layout the flow
+reads +0.8 ps of setup at SS and +5.2 ps of hold at FF, with extracted
+parasitics.
+
+The earlier whole sign-off run of run 5 ended SIGNOFF OPEN. It passed setup
+and hold in both modes at SS, TT and FF (worst setup +4.2 ps at SS, worst
+hold +5.6 ps at FF), clock port skew (23.7 ps against 41.65 ps at SS),
+clock slew (52.5 ps against 60 ps at TT), routing with no violation, DRC,
+LVS, equivalence with the synthesized netlist and the RTL, the gate-level
+bench, coverage and mutants. The static drop (25.98% VDD, 20.19% VSS)
+was open, and the project's own clock-spread check failed at 88.3 ps
+against 42 ps. The grid and the tree were redone
+in runs 6 to 8 for these two items.
+
+Estimated
+~~~~~~~~~
+
+* Macro timing. The SRAM views are typical only, so the macros carry a 10%
+  derate against 5% on cells and wires, and every path through a macro is
+  an estimate.
+* Power and drop. Macro power is the Liberty internal power plus the
+  specification's estimates, so power and IR drop are estimates. Glitch
+  power is not counted, since the activity comes from a run without cell
+  delays.
+* SS and FF share one set of extraction rules (317 pF of wire at both in
+  run 5).
+* The drop is static, with ideal supplies at the bump points.
+
+Not checked
+~~~~~~~~~~~
+
+* Parent-level timing with these views was not run. Sign-off does not
+  judge a block's Liberty against its layout, or whether the parent's
+  budgets match the block's.
+* Antennas. The kit has no antenna rules, and neither the SRAM LEFs nor the
+  block's abstract carry antenna values, so nets into the macros and across
+  the block's edge were never checked. The parent should protect each of
+  the block's inputs.
+* DRC covered 114 of the die's 570 windows. LVS traced metal and vias to
+  the cells' pins without extracting devices, with the macros as black
+  boxes.
+* Equivalence was proved with ``scan_en`` and ``test_mode`` at 0 only, and
+  the ``scan_out`` ports were not compared. Shift was simulated through
+  every chain of the run 5 netlist without delays, at TT, and passed.
+  Capture in ``test_mode`` is not timed.
+* Crossings were not searched in shift mode, and the shift-mode entry for
+  ``rst_n`` stands on its written reason. Of the RTL proof, 38 of 51,736
+  compare points rest on random cycles.
+* Fanout, current density, dynamic drop, reset-domain crossings and the
+  state at power-up are not judged.
