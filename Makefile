@@ -17,6 +17,7 @@ include flow/views.mk
 include flow/layout_checks.mk
 include scripts/sim_checks.mk
 include eco/eco.mk
+include flow/eco/eco_flow.mk
 
 .PHONY: all lint bench function early check-floorplan check-route ci signoff clean
 
