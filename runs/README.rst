@@ -5,7 +5,10 @@ Each row is one run of the flow at full size. Slacks are the worst at SS for
 setup and at FF for hold, from the flow's own timing report at that stage
 (ideal clocks before the clock tree). Cells count standard cells without
 taps, fill and decaps; from run 5 on, utilization is that of the final
-layout, taps and macros included. Records of the runs that decided
+layout, taps and macros included. Runs 6 to 15 were built from working
+trees between commits 7b1ccfa and 7440ecf, each differing from the one
+before as its record says; run 16 is the committed flow. Hold buffers count
+those of the tree, route and repair stages. Records of the runs that decided
 something follow the table.
 
 .. list-table::
@@ -21,6 +24,7 @@ something follow the table.
      - DRC
      - Cells
      - Utilization
+     - Hold buffers
    * - 1
      - f5f5c6d
      - detailed placement
@@ -31,6 +35,7 @@ something follow the table.
      - 
      - 100,915
      - 66.4%
+     - 
    * - 2
      - a7a09b3
      - global route (failed)
@@ -41,6 +46,7 @@ something follow the table.
      - 1,464 (trial)
      - 101,389
      - 66.3%
+     - 
    * - 3
      - 0cf99e1
      - detailed placement
@@ -51,7 +57,7 @@ something follow the table.
      - 
      - 101,389
      - 66.3%
-
+     - 
    * - 4
      - 5f74ae2
      - detailed placement
@@ -62,6 +68,7 @@ something follow the table.
      - 
      - 101,004
      - 66.3%
+     - 
    * - 5
      - 1858530
      - GDS, whole sign-off run
@@ -72,6 +79,107 @@ something follow the table.
      - 0
      - 113,494
      - 69.1%
+     - 10,092
+   * - 6
+     - working tree
+     - detailed routing (482 violations)
+     - -22.3 after the tree
+     - -70.8
+     - +1.7 after the tree
+     - 7,386
+     - 482
+     - 
+     - 
+     - 12,176
+   * - 7
+     - working tree
+     - GDS
+     - -8.2 extracted
+     - -28.2
+     - +5.6 extracted
+     - 7,961
+     - 0
+     - 
+     - 
+     - 9,533
+   * - 8
+     - working tree
+     - GDS
+     - -2.6 extracted
+     - -5.6
+     - +4.8 extracted
+     - 9,432
+     - 0
+     - 
+     - 
+     - 8,476
+   * - 9
+     - working tree
+     - GDS
+     - +1.4 extracted
+     - 0
+     - +5.2 extracted
+     - 9,205
+     - 0
+     - 
+     - 
+     - 8,108
+   * - 11
+     - working tree
+     - GDS
+     - +0.9 extracted
+     - 0
+     - +0.7 extracted
+     - 10,257
+     - 0
+     - 
+     - 
+     - 11,422
+   * - 12
+     - working tree
+     - GDS
+     - +0.9 extracted
+     - 0
+     - +3.3 extracted
+     - 10,117
+     - 0
+     - 
+     - 
+     - 11,376
+   * - 14
+     - working tree
+     - GDS
+     - +1.2 extracted
+     - 0
+     - +5.5 extracted
+     - 9,968
+     - 0
+     - 
+     - 
+     - 
+   * - 15
+     - working tree
+     - GDS
+     - +1.4 extracted
+     - 0
+     - -0.3 extracted
+     - 9,432
+     - 0
+     - 
+     - 
+     - 
+   * - 16
+     - 2fa889c
+     - GDS, whole sign-off run
+     - +0.8 extracted
+     - 0
+     - +5.2 extracted
+     - 9,432 over the reserve, none short
+     - 0
+     - 114,232
+     - 69.1%
+     - 8,478
+
 
 Records
 -------
@@ -87,3 +195,8 @@ Records
 * ``runs/run5_first_route.rst``: the first routed layout, the repairs on
   global routes and extracted parasitics, the routing gaps, and the first
   whole sign-off run.
+* ``runs/run6_power_grid_and_clock_tree.rst``: runs 6 to 16, the power grid
+  redesign, the clock tree attempts and the last fixes of the repair stage.
+* ``runs/run16_closure.rst``: the closed layout and its whole sign-off run.
+* ``runs/eco1_patch_layout.rst``: the first layout attempt of the late
+  change on the routed database.
