@@ -11,16 +11,17 @@ lepus_lap,bench_probes_per_100_cycles,200
 lepus_lap,bench_train_drops_per_100_trainings,0
 lepus_lap,bench_workload_from_ns,581
 lepus_lap,bench_workload_to_ns,1590
-lepus_lap,cell_area_um2,16765
+lepus_lap,cell_area_um2,16757.3
 lepus_lap,core_area_um2,52047.6
 lepus_lap,die_area_um2,54092
+lepus_lap,die_aspect,1.58596
 lepus_lap,excepted_endpoints,4178
 lepus_lap,exceptions,10
-lepus_lap,hold_slack_ns,0.005573
+lepus_lap,hold_slack_ns,0.00312
 lepus_lap,max_delays_ns,12.499
 lepus_lap,period_ns,0.833
-lepus_lap,power_mw,278.572
-lepus_lap,setup_slack_ns,0.004196
+lepus_lap,power_mw,279.538
+lepus_lap,setup_slack_ns,0.006025
 lepus_lap,synth_cells,91055
 lepus_lap,timed_endpoints,74932
-lepus_lap,wire_length_um,1.67923e+06
+lepus_lap,wire_length_um,1.69864e+06
