@@ -53,6 +53,7 @@ ci:
 	python3 scripts/run_steps.py $(CI_STEPS)
 
 # SIGN-OFF
+# The closed database, its own checks, and then the late change's database (eco/README.rst).
 # Four jobs at most, since a whole run at this size needs most of the memory of a 48 GB machine.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS ?= check-route check-layout check-views scan-shift reset-x idle-power
@@ -61,6 +62,7 @@ signoff: $(SIGNOFF_INPUTS)
 	@status=0
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done
+	$(MAKE) --no-print-directory eco-signoff || status=1
 	exit $$status
 
 clean:

@@ -104,3 +104,75 @@ change to a patched file there, apply the patch to a copy of the new file,
 mend what does not apply, and write the patch again with ``diff -u`` and the
 labels ``a/PATH`` and ``b/PATH``. ``make eco-src`` then checks that every
 patch applies.
+
+Layout of the change
+--------------------
+
+The change is laid out on the routed closed database (``build/flow/final.odb``) by the stages in
+``flow/eco``, which ``make eco-layout`` runs into ``build/eco/flow``. Outline, pins, macros and
+the clock tree's cells stay; nothing is placed again globally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - survey (``flow/eco/rule_nets.py survey``)
+     - Layout repair has cloned and remapped parts of the 48 rule instances, so that one RTL
+       signal can be carried by several nets without a name to show it. The survey takes the
+       closed netlist, gathers each rule's own cells and the repair cells built only from its
+       nets, simulates them on 600 random vectors of the rule's ports, and lists the nets whose
+       function is the address select (hit and nonzero confidence), the lowering term (select
+       and not same address) or hit and same address, in either polarity, with the driver of
+       each root.
+   * - ``1_patch.tcl``
+     - The new logic, behind the compares: each root of the select becomes ``select |
+       confident`` (an OA21 becomes an AO21 of the same width, an AND2 an AO21, other cells get
+       an OR after them; the complement likewise), each lowering term takes ``hit &
+       same_address`` in place of one half of the address compare, and each tag output bit
+       becomes ``confident ? entry tag : tag`` in front of the pins that take the rule's tag
+       result. The confident term folds the valid bit into the threshold compare (three gate
+       levels). Each channel gets its own copy of the three threshold registers, loaded from the
+       core copy's D nets and clocked from the nearest leaf of the ungated tree, since the core
+       copy lies up to 250 um from the banks and its path would stand in front of the select.
+       New cells go into fill beside what they connect to; detailed placement moves only them;
+       the changed nets are routed again incrementally.
+   * - ``2_repair.tcl``
+     - Extracted timing, and where a path misses, the routed repair of the closed flow
+   * - ``2_finish.tcl``
+     - checks, the final database, DEF and netlist; then the GDS merge
+
+Checks of the layout of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make eco-rule-nets``
+     - every net that leaves a rule carrying a result bit of the old rule in the closed
+       netlist carries that bit of the new rule in the final netlist, on 600 random vectors a
+       rule; a copy of the tag input that a cell other than the result's reads (the bank's tag
+       compare, the scan chain) keeps the input tag
+   * - ``make eco-rule-nets-unpatched``
+     - the same check of the closed netlist against itself, which passes only if it fails
+   * - ``make eco-equivalence``
+     - the proof of the final netlist against a synthesis of the patched RTL, with the closed
+       design's job. No reset sets the threshold copies, so from some power-up states a copy
+       differs from the core copy until the first edge, and the proof found no relation between
+       the registers while the copies stood. ``flow/eco/fold_copies.py`` therefore checks that
+       each copy loads the core copy's D net through buffers, on a buffered leaf of the same
+       clock port, with its scan enable and scan input tied low, so that it holds the core
+       copy's value from the first edge; it then takes the copies out, drives their outputs
+       from the core copy, and the proof compares that netlist
+   * - ``make eco-fold-swapped-fails``
+     - the fold with each copy taken for another bit, which passes only if the fold refuses it
+   * - ``make eco-macros-kept``, ``make eco-macros-moved-fails``
+     - the 33 macros stand where they stood (place, orientation, status), since sign-off's
+       frozen check has no item for macros alone; and the check of a layout with one macro
+       moved by a unit, which passes only if the check fails
+   * - ``make eco-synth``, ``make eco-views``
+     - the netlist of the patched RTL that the sign-off compares with, and the hand-off views
+       of the change's layout in ``build/eco/views``
+   * - ``make eco-signoff``
+     - all of the above and the sign-off run of ``signoff/lepus_lap_eco.toml``

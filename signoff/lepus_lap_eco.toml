@@ -4,7 +4,7 @@ design = "build/eco/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/lepus_lap.v"
+synth = "build/eco/flow/synth/lepus_lap.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 

@@ -3,6 +3,9 @@ set corners {SS FF}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] apt_inputs.tcl]
+# The roots of each rule's select, lowering term and hit & same_address, from the survey of the
+# closed netlist.
+source $::env(ECO_RULE_ROOTS)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -124,135 +127,433 @@ proc has_polarity {key inverted} {
 }
 
 # THRESHOLD
-# The rule compares confidence with T' = max(T, 1), which folds "above 0" into the compare.
-# The core copy's registers give ~T; ~T'0 = ~T0 & (T1 | T2), ~T'1 = ~T1, ~T'2 = ~T2.
+# The rule compares confidence with T' = max(T, 1), which folds "above 0" into the compare:
+# ~T'0 = ~T0 & (T1 | T2), ~T'1 = ~T1, ~T'2 = ~T2. The core copy of T (u_control.apt_copy) sits
+# beside the control logic, up to 250 um from the banks, and its path to the rules would stand in
+# front of the address select, whose paths have 5 to 100 ps to spare. Each channel therefore gets
+# its own copy of the three registers, clocked from the ungated clock tree as the core copy is and
+# loaded from the same D nets, so that it holds the same value at every edge; the copies' D inputs
+# have the whole period to come across the die. The copies are not on a scan chain: their scan
+# inputs are tied low.
 set placement_group ""
-set threshold {}
+set copy_sources {}
 foreach bit {0 1 2} {
-    lassign [source_net $sources "u_control.apt_copy\[$bit\]"] net inverted
-    if {!$inverted} {
-        error "u_control.apt_copy\[$bit\] drives Q, not QN"
-    }
-    dict set threshold $bit $net
+    set register [dict get $sources "u_control.apt_copy\[$bit\]"]
+    dict set copy_sources $bit [$register getName]
+    dict set copy_d $bit [[$register findITerm D] getNet]
+    dict set copy_clock $bit [[$register findITerm CLK] getNet]
 }
-set both_high [gate eco_threshold_both_high NAND2x1_ASAP7_75t_R [dict create A [dict get $threshold 1] B [dict get $threshold 2]]]
-set low_threshold [gate eco_threshold_low AND2x2_ASAP7_75t_R [dict create A [dict get $threshold 0] B $both_high]]
-set threshold_roots [dict create 0 $low_threshold 1 [dict get $threshold 1] 2 [dict get $threshold 2]]
+
+# Leaf nets of the ungated tree: a driver chain of clock buffers up to the clock port, whose
+# name is returned ("" for a net behind a clock gate).
+proc ungated_port {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![is_buffer [$inst getMaster]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+set copy_port [ungated_port [dict get $copy_clock 0]]
+foreach bit {0 1 2} {
+    if {$copy_port eq "" || [ungated_port [dict get $copy_clock $bit]] ne $copy_port} {
+        error "u_control.apt_copy\[$bit\] is not on the ungated tree of one clock port"
+    }
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]] || [ungated_port $net] ne $copy_port} continue
+    set driver [net_driver $net]
+    lappend leaf_nets [list $net {*}[[$driver getInst] getLocation]]
+}
+puts "ungated leaf clock nets of $copy_port: [llength $leaf_nets]"
+
+# The D nets reach the copies through a buffer tree: one buffer a bit beside the core copy, one
+# each side of the die and one in each channel.
 set trunks {}
 foreach bit {0 1 2} {
-    set root [gate eco_threshold_trunk$bit BUFx8_ASAP7_75t_L [dict create A [dict get $threshold_roots $bit]]]
+    set root [gate eco_threshold_trunk$bit BUFx8_ASAP7_75t_L [dict create A [dict get $copy_d $bit]]]
     foreach side {west east} {
         dict set trunks $side $bit [gate eco_threshold_$side$bit BUFx8_ASAP7_75t_L [dict create A $root]]
     }
 }
 
-# One buffer per bit in each channel, for the six rules there, fed from the side of the die that
-# the channel lies on.
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set branches {}
 set bank_groups {}
+set copy_clocks {}
 foreach group [$block getGroups] {
     if {![regexp {^apt_update_(\d+)_(\d+)$} [$group getName] -> first second]} continue
     set placement_group [$group getName]
     set boundary [lindex [[$group getRegion] getBoundaries] 0]
     set side [expr {[$boundary xMin] < $die_middle ? "west" : "east"}]
+    set centre_x [expr {([$boundary xMin] + [$boundary xMax]) / 2}]
+    set centre_y [expr {([$boundary yMin] + [$boundary yMax]) / 2}]
+    set best ""
+    foreach leaf $leaf_nets {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    dict set copy_clocks $placement_group [list [$best getName] [expr {$best_distance / 1000.0}]]
+    set tie [add_net eco_threshold_tie_${first}_${second}_out]
+    add_cell eco_threshold_tie_${first}_$second TIELOx1_ASAP7_75t_R [dict create L $tie]
+    set copies {}
     foreach bit {0 1 2} {
-        set net [gate eco_threshold_${first}_${second}_$bit BUFx4_ASAP7_75t_L [dict create A [dict get $trunks $side $bit]]]
+        set d [gate eco_threshold_d_${first}_${second}_$bit BUFx4_ASAP7_75t_L [dict create A [dict get $trunks $side $bit]]]
+        set q [add_net eco_threshold_copy_${first}_${second}_${bit}_qn]
+        add_cell eco_threshold_copy_${first}_${second}_$bit SDFHx2_ASAP7_75t_L \
+            [dict create CLK $best D $d SE $tie SI $tie QN $q]
+        dict set copies $bit $q
+    }
+    # ~T'0 beside the copies; ~T'1 and ~T'2 straight from them.
+    set both_high [gate eco_threshold_both_high_${first}_$second NAND2x1_ASAP7_75t_L [dict create A [dict get $copies 1] B [dict get $copies 2]]]
+    set low [gate eco_threshold_low_${first}_$second AND2x2_ASAP7_75t_L [dict create A [dict get $copies 0] B $both_high]]
+    foreach bit {0 1 2} net [list $low [dict get $copies 1] [dict get $copies 2]] {
         dict set branches $first $bit $net
         dict set branches $second $bit $net
     }
     dict set bank_groups $first $placement_group
     dict set bank_groups $second $placement_group
 }
+dict for {group clock} $copy_clocks {
+    puts [format "threshold copies of %s: clock %s, its driver %.1f um from the channel's middle" $group {*}$clock]
+}
+
+# EDITS OF A ROOT'S DRIVER
+# A cell that changes master keeps its name, place and pins' names.
+proc swap_cell {cell master pins} {
+    global db swapped_cells
+    set master_cell [$db findMaster $master]
+    if {[$master_cell getWidth] != [[$cell getMaster] getWidth]} {
+        error "[$cell getName]: $master is not as wide as [[$cell getMaster] getName]"
+    }
+    $cell swapMaster $master_cell
+    foreach {pin net} $pins {
+        [$cell findITerm $pin] disconnect
+        [$cell findITerm $pin] connect $net
+    }
+    dict set swapped_cells [$cell getName] 1
+}
+
+# A cell of another function takes the old one's output net; it goes into the old one's place
+# where it is no wider, and beside it otherwise.
+proc replace_cell {cell name master pins} {
+    global block placement_group cell_targets placed_new
+    set out [output_net $cell]
+    lassign [$cell getLocation] x y
+    set orient [$cell getOrient]
+    set old_width [[$cell getMaster] getWidth]
+    set ins {}
+    foreach {pin net} $pins {
+        lappend ins $pin $net
+    }
+    foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $cell
+    set new [add_cell $name $master [dict replace $ins Y $out]]
+    if {[[$new getMaster] getWidth] <= $old_width} {
+        $new setOrient $orient
+        $new setLocation $x $y
+        $new setPlacementStatus PLACED
+        if {$placement_group ne ""} {
+            [$block findGroup $placement_group] addInst $new
+        }
+        dict set placed_new $name 1
+    } else {
+        dict set cell_targets $name [list $x $y]
+    }
+}
+
+# A gate after a cell: the cell drives a new net, and the gate of it and a second signal drives
+# the old one.
+proc insert_after {cell net name master other} {
+    global cell_targets
+    set iterm [lindex [lmap item [$cell getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+    set inner [add_net ${name}_in]
+    $iterm disconnect
+    $iterm connect $inner
+    add_cell $name $master [dict create A $inner B $other Y $net]
+    dict set cell_targets $name [$cell getLocation]
+}
+
+# The nonzero-confidence term (A1 | A2) of an OA21 or OAI21 select, one for each pair of nets.
+proc pair_or {cell} {
+    upvar 1 nonzero_nets nonzero_nets prefix prefix vt vt index index
+    set pair [list [[input_net $cell A1] getName] [[input_net $cell A2] getName]]
+    if {![dict exists $nonzero_nets $pair]} {
+        dict set nonzero_nets $pair [gate ${prefix}_nonzero$index OR2x2_ASAP7_75t_$vt \
+            [dict create A [input_net $cell A1] B [input_net $cell A2]]]
+    }
+    dict get $nonzero_nets $pair
+}
+
+# The complement of the confident term for the selects, made once a rule when one needs it.
+proc not_confident_select {} {
+    upvar 1 not_confident_select_net net prefix prefix vt vt a1 a1 either2 either2 all2 all2
+    if {![info exists net]} {
+        set net [gate ${prefix}_not_confident_select AOI21x1_ASAP7_75t_$vt [dict create A1 $a1 A2 $either2 B $all2]]
+    }
+    return $net
+}
 
 # RULE PATCH
-# new(entry, tag, address) = old(entry, tag', address') with
-#   confident = entry[63] & (entry[2:0] >= T')
-#   tag'      = confident ? entry[62:48] : tag
-#   address'0 = (confident & entry tag != tag) ? ~entry[3] : address[0]
-# On a confident hit both tags are equal, so the tag select needs no compare. On a confident miss
-# the old rule then sees a hit with a different address, which keeps tag and address and lowers
-# the confidence.
+# The new rule differs from the old one only on a confident tag miss, where the entry keeps its
+# tag and address and loses one confidence. With confident = entry[63] & (entry[2:0] >= T'), the
+# patch changes three places of each rule, all behind its compares:
+#   - the address select, hit & (confidence != 0), becomes hit & (confidence != 0) | confident:
+#     its cell (an OR-AND of the confidence bits' terms and hit) becomes an AND-OR of the same
+#     width, with the nonzero term from a new OR and the confident term on the fast input;
+#   - the term that lowers confidence on a hit with another address, select & !same_address,
+#     becomes select & !(hit & same_address): one pin of its cell moves from the address compare
+#     to the rule's own hit & same_address net, so that a confident miss lowers confidence;
+#   - each tag output bit becomes confident ? entry tag : tag, by an AND-OR in front of the pins
+#     that take the rule's tag result; the tag compare keeps the input tag.
+# The confident term folds the valid bit into the threshold compare, so that it takes three gate
+# levels after the confidence bits, as many as the tag compare takes to hit.
+
+# A cell of the compare: one of the rule's own cells other than a buffer or an inverter, or a cell
+# whose fan-out reaches one within six levels.
+proc compare_reader {inst own} {
+    set queue [list [list $inst 0]]
+    set seen [dict create [$inst getName] 1]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item cell depth
+        set master [$cell getMaster]
+        if {[is_register $master]} continue
+        if {[dict exists $own [$cell getName]] && ![is_buffer $master] && ![is_inverter $master]} {
+            return 1
+        }
+        if {$depth >= 6} continue
+        set net [output_net $cell]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set reader [$iterm getInst]
+            if {[dict exists $seen [$reader getName]]} continue
+            dict set seen [$reader getName] 1
+            lappend queue [list $reader [expr {$depth + 1}]]
+        }
+    }
+    return 0
+}
+
+proc input_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc net_readers {net} {
+    set readers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend readers $iterm
+        }
+    }
+    return $readers
+}
+
+# Mean place of some pins.
+proc iterm_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
 set moved_pins 0
+set swapped_cells {}
+set placed_new {}
+set rule_places {}
+set cell_targets {}
+set patch_report {}
 dict for {key ports} $rules {
     lassign $key bank rule
+    set own [dict get $cells $key]
     set placement_group [dict get $bank_groups $bank]
     set prefix eco_${bank}_[string map {u_update_ ""} $rule]
+    set rule_name "apt\\\[$bank\\\].u_bank.apt_rule.$rule"
     set signals [dict create prefix $prefix]
-    foreach {name bit} {valid 63 confidence0 0 confidence1 1 confidence2 2 address_bit 3} {
+    foreach {name bit} {valid 63 confidence0 0 confidence1 1 confidence2 2} {
         dict set signals $name [dict get $ports "entry $bit"]
     }
     for {set k 0} {$k < 15} {incr k} {
         dict set signals stored_tag$k [dict get $ports "entry [expr {48 + $k}]"]
         dict set signals tag$k [lindex [dict get $ports "tag $k"] 1]
     }
-    dict set signals address0 [lindex [dict get $ports "address 0"] 1]
+    set vt SL
 
-    # The read rule follows the macro's read data, the latest of its inputs, so its cells are SLVT.
-    set vt [expr {$rule eq "u_update_read" ? "SL" : "L"}]
+    # Confident term: a0 = v & (c0 | ~t0), a1 = v & MAJ(c1, ~t1, c0 | ~t0), a2 = v & MAJ(c2, ~t2, a1),
+    # with v & MAJ(c, ~t, x) = (v & c & ~t) | ((v & x) & (c | ~t)). One copy drives the address
+    # selects alone, one the tag selects, and the complement is made beside them.
+    set a0 [gate ${prefix}_confident0 OA21x2_ASAP7_75t_$vt [dict create A1 [signal confidence0 0] A2 [dict get $branches $bank 0] B [signal valid 0]]]
+    set either1 [gate ${prefix}_either1 OR2x2_ASAP7_75t_$vt [dict create A [signal confidence1 0] B [dict get $branches $bank 1]]]
+    set all1 [gate ${prefix}_all1 AND3x1_ASAP7_75t_$vt [dict create A [signal valid 0] B [signal confidence1 0] C [dict get $branches $bank 1]]]
+    set a1 [gate ${prefix}_confident1 AO21x2_ASAP7_75t_$vt [dict create A1 $a0 A2 $either1 B $all1]]
+    set either2 [gate ${prefix}_either2 OR2x2_ASAP7_75t_$vt [dict create A [signal confidence2 0] B [dict get $branches $bank 2]]]
+    set all2 [gate ${prefix}_all2 AND3x1_ASAP7_75t_$vt [dict create A [signal valid 0] B [signal confidence2 0] C [dict get $branches $bank 2]]]
+    set confident_select [gate ${prefix}_confident_select AO21x2_ASAP7_75t_$vt [dict create A1 $a1 A2 $either2 B $all2]]
+    set confident [gate ${prefix}_confident AO21x2_ASAP7_75t_$vt [dict create A1 $a1 A2 $either2 B $all2]]
+    set not_confident [gate ${prefix}_not_confident AOI21x1_ASAP7_75t_$vt [dict create A1 $a1 A2 $either2 B $all2]]
 
-    # Tag inequality
-    set differs {}
-    for {set k 0} {$k < 15} {incr k} {
-        lassign [lindex [dict get $signals stored_tag$k] 0] stored stored_inverted
-        lassign [lindex [dict get $signals tag$k] 0] tag tag_inverted
-        set master [expr {$stored_inverted == $tag_inverted ? "XOR2x1_ASAP7_75t_$vt" : "XNOR2x1_ASAP7_75t_$vt"}]
-        lappend differs [gate ${prefix}_tag_differs$k $master [dict create A $stored B $tag]]
+    # Address select, lowering term and their copies, as the survey of the closed netlist found
+    # them by function (flow/eco/rule_nets.py): each root's driver is changed, the rest follow it.
+    #   select   OA21  (A1 | A2) & B  -> AO21 (A1 | A2) & B | confident     (same pins and width)
+    #            AND2  A & B          -> a new AO21 A & B | confident
+    #            other                -> an OR with confident after it
+    #   ~select  OAI21                -> AOI21 with (A1 | A2), B, confident (same pins and width)
+    #            AO21  A1 & A2 | B    -> OA21 (A1 & A2 | B) & ~confident     (same pins and width)
+    #            NAND2 ~(A & B)       -> a new AOI21 ~(A & B | confident)
+    #            other                -> an AND with ~confident after it
+    #   lower    AOI21 ~(A1 & A2 | ~select) with A1 & A2 = same_address: A2 takes hit &
+    #            same_address, so that it gives select & !(hit & same_address)
+    #            other                -> a new NOR of ~select and hit & same_address
+    set roots [dict get $rule_roots [list $bank $rule]]
+    set both ""
+    set complement ""
+    set complements {}
+    foreach root $roots {
+        lassign $root net_name class inverted driver_name master
+        if {$class eq "both"} {
+            set both [$block findNet $net_name]
+        } elseif {$class eq "select_complement"} {
+            if {$complement eq ""} {
+                set complement [$block findNet $net_name]
+            }
+            dict set complements [[$block findNet $net_name] getName] 1
+        }
     }
-    set any_differs {}
-    foreach part {0 1 2} {
-        set inputs [lrange $differs [expr {5 * $part}] [expr {5 * $part + 4}]]
-        lappend any_differs [gate ${prefix}_tag_differs_any$part OR5x1_ASAP7_75t_$vt \
-            [dict create A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3] E [lindex $inputs 4]]]
+    if {$both eq "" || $both eq "NULL"} {
+        error "$rule_name: no hit & same_address net"
     }
+    set select_kinds {}
+    set index 0
+    set nonzero_nets {}
+    foreach root $roots {
+        lassign $root net_name class inverted driver_name master
+        if {$class ni {select lower}} continue
+        set net [$block findNet $net_name]
+        set cell [$block findInst $driver_name]
+        if {$net eq "NULL" || $cell eq "NULL"} {
+            error "$rule_name: no net $net_name or no cell $driver_name"
+        }
+        if {[[$cell getMaster] getName] ne $master} {
+            error "$rule_name: $driver_name is a [[$cell getMaster] getName], not the $master of the survey"
+        }
+        if {$index == 0} {
+            dict set rule_places $prefix [$cell getLocation]
+        }
+        incr index
+        set kind [regsub {x\d+(p\d+)?_ASAP7_75t_(R|L|SL)$} $master ""]
+        regexp {_ASAP7_75t_(R|L|SL)$} $master -> cell_vt
+        regexp {x(\d+)_ASAP7} $master -> size
+        if {$class eq "select" && !$inverted && $kind in {OA21}} {
+            swap_cell $cell AO21x${size}_ASAP7_75t_$cell_vt [list A1 [pair_or $cell] A2 [input_net $cell B] B $confident_select]
+        } elseif {$class eq "select" && $inverted && $kind in {OAI21}} {
+            swap_cell $cell AOI21x${size}_ASAP7_75t_$cell_vt [list A1 [pair_or $cell] A2 [input_net $cell B] B $confident_select]
+        } elseif {$class eq "select" && $inverted && $kind eq "AO21" && $size == 2} {
+            set zero [gate ${prefix}_zero$index AND2x2_ASAP7_75t_$vt [dict create A [input_net $cell A1] B [input_net $cell A2]]]
+            swap_cell $cell OA21x2_ASAP7_75t_$cell_vt [list A1 $zero A2 [input_net $cell B] B [not_confident_select]]
+        } elseif {$class eq "select" && $kind in {AND2 NAND2}} {
+            replace_cell $cell ${prefix}_select$index [expr {$inverted ? "AOI21x1" : "AO21x2"}]_ASAP7_75t_$vt \
+                [list A1 [input_net $cell A] A2 [input_net $cell B] B $confident_select]
+        } elseif {$class eq "select"} {
+            insert_after $cell $net ${prefix}_select$index [expr {$inverted ? "AND2x2" : "OR2x2"}]_ASAP7_75t_$vt \
+                [expr {$inverted ? [not_confident_select] : $confident_select}]
+        } elseif {$class eq "lower" && !$inverted && $kind eq "AOI21" && $complement ne "" \
+                  && [dict exists $complements [[input_net $cell B] getName]]} {
+            [$cell findITerm A2] disconnect
+            [$cell findITerm A2] connect $both
+            set kind AOI21:A2
+        } elseif {$class eq "lower" && $complement ne ""} {
+            replace_cell $cell ${prefix}_lower$index [expr {$inverted ? "OR2x2" : "NOR2x1"}]_ASAP7_75t_$vt \
+                [list A $complement B $both]
+        } else {
+            error "$rule_name: no patch for the $class root $net_name ($master)"
+        }
+        lappend select_kinds "$class[expr {$inverted ? "~" : ""}]:$kind"
+    }
+    set select_kind [join $select_kinds ,]
+    unset -nocomplain not_confident_select_net
 
-    # Confident entry, in both polarities at once for the tag selects
-    set at_least0 [gate ${prefix}_at_least0 OR2x2_ASAP7_75t_$vt [dict create A [signal confidence0 0] B [dict get $branches $bank 0]]]
-    set at_least1 [gate ${prefix}_at_least1 MAJx2_ASAP7_75t_$vt [dict create A [signal confidence1 0] B [dict get $branches $bank 1] C $at_least0]]
-    set at_least2 [gate ${prefix}_at_least2 MAJx2_ASAP7_75t_$vt [dict create A [signal confidence2 0] B [dict get $branches $bank 2] C $at_least1]]
-    set confident [gate ${prefix}_confident AND2x4_ASAP7_75t_$vt [dict create A [signal valid 0] B $at_least2]]
-    set not_confident [gate ${prefix}_not_confident NAND2x2_ASAP7_75t_$vt [dict create A [signal valid 0] B $at_least2]]
-    set kept_miss [gate ${prefix}_kept_miss OA31x2_ASAP7_75t_$vt \
-        [dict create A1 [lindex $any_differs 0] A2 [lindex $any_differs 1] A3 [lindex $any_differs 2] B1 $confident]]
 
-    # Tag select, in the polarity that most of its pins read where both tags come in it
+
+    # Tag selects, in front of the pins that take the tag result.
+    set result_pins 0
     for {set k 0} {$k < 15} {incr k} {
         lassign [dict get $ports "tag $k"] readers
-        set inverted_readers [llength [lsearch -all -index 1 $readers 1]]
-        set inverted [expr {2 * $inverted_readers > [llength $readers]}]
-        if {![has_polarity tag$k $inverted] || ![has_polarity stored_tag$k $inverted]} {
-            set inverted [lindex [dict get $signals tag$k] 0 1]
+        set result_readers {}
+        foreach reader $readers {
+            if {![compare_reader [[lindex $reader 0] getInst] $own]} {
+                lappend result_readers $reader
+            }
         }
-        set selected [gate ${prefix}_tag$k AO22x2_ASAP7_75t_$vt \
+        if {![llength $result_readers]} {
+            error "$rule_name: tag bit $k has no result reader"
+        }
+        set inverted_readers [llength [lsearch -all -index 1 $result_readers 1]]
+        set inverted [expr {2 * $inverted_readers > [llength $result_readers]}]
+        dict set cell_targets ${prefix}_tag$k [iterm_centre [lmap reader $result_readers {lindex $reader 0}]]
+        set selected [gate ${prefix}_tag$k AO22x1_ASAP7_75t_$vt \
             [dict create A1 $confident A2 [signal stored_tag$k $inverted] B1 $not_confident B2 [signal tag$k $inverted]]]
         set polarities [dict create $inverted $selected]
-        foreach reader $readers {
+        foreach reader $result_readers {
             lassign $reader iterm reader_inverted
             if {![dict exists $polarities $reader_inverted]} {
-                dict set polarities $reader_inverted [gate ${prefix}_tag${k}_[expr {$reader_inverted ? "n" : "p"}] \
-                    INVx3_ASAP7_75t_$vt [dict create A $selected]]
+                set name ${prefix}_result_tag${k}_[expr {$reader_inverted ? "n" : "p"}]
+                dict set cell_targets $name [dict get $cell_targets ${prefix}_tag$k]
+                dict set polarities $reader_inverted [gate $name \
+                    INVx2_ASAP7_75t_$vt [dict create A $selected]]
             }
             $iterm disconnect
             $iterm connect [dict get $polarities $reader_inverted]
             incr moved_pins
+            incr result_pins
         }
     }
-
-    # Address bit 0: (kept_miss | address0) & ~(kept_miss & entry[3])
-    set not_both [gate ${prefix}_address_guard NAND2x1_ASAP7_75t_$vt [dict create A $kept_miss B [signal address_bit 0]]]
-    set address [gate ${prefix}_address0 OA21x2_ASAP7_75t_$vt [dict create A1 $kept_miss A2 [signal address0 0] B $not_both]]
-    set polarities [dict create 0 $address]
-    foreach reader [lindex [dict get $ports "address 0"] 0] {
-        lassign $reader iterm reader_inverted
-        if {![dict exists $polarities $reader_inverted]} {
-            dict set polarities $reader_inverted [gate ${prefix}_address0_n INVx1_ASAP7_75t_$vt [dict create A $address]]
-        }
-        $iterm disconnect
-        $iterm connect [dict get $polarities $reader_inverted]
-        incr moved_pins
+    lappend patch_report [format "%2d %-14s %3d  %s" $bank $rule $result_pins $select_kind]
+}
+# Inverters of the tag inputs go beside their tag select.
+foreach name [dict keys $new_cells] {
+    if {[regexp {^(eco_\d+_(?:read|slot0|slot1))_(?:stored_)?tag(\d+)_[np]$} $name -> prefix k]} {
+        dict set cell_targets $name [dict get $cell_targets ${prefix}_tag$k]
     }
 }
-puts "cells of the patch: [dict size $new_cells], pins moved to the new tag and address bits: $moved_pins"
+puts "rule patch: bank rule, tag result pins moved, roots changed (class:cell)"
+foreach line $patch_report {
+    puts "rule patch: $line"
+}
+puts "cells of the patch: [dict size $new_cells], cells swapped: [dict size $swapped_cells], pins moved to the new tag bits: $moved_pins"
+
+# A netlist of the patch alone, unplaced, for a quick proof while the layout is worked on.
+if {[info exists ::env(ECO_PATCH_NETLIST)]} {
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(ECO_PATCH_NETLIST)
+    puts "netlist of the patch: $::env(ECO_PATCH_NETLIST)"
+    exit
+}
 
 # PLACEMENT
 # Each rule's cells go into runs of abutting fill nearest its own cells, in its channel where there
@@ -568,38 +869,33 @@ foreach inst [$block getInsts] {
 }
 set runs [fill_runs $region_boxes $blockages]
 
-# Order of a rule's cells for placement: the confidence compare, then each tag bit's compare and
-# select side by side with the OR of its group of five, then address bit 0.
-proc cell_order {name} {
-    if {[regexp {_tag_differs(\d+)$} $name -> k]} {
-        return [expr {100 + 10 * $k}]
-    } elseif {[regexp {_tag(\d+)(_[np])?$} $name -> k]} {
-        return [expr {101 + 10 * $k}]
-    } elseif {[regexp {_tag_differs_any(\d)$} $name -> part]} {
-        return [expr {145 + 50 * $part}]
-    } elseif {[regexp {_(kept_miss|address_guard|address0|address0_n|address_bit_[np])$} $name]} {
-        return 300
-    }
-    return 0
-}
-
-proc compare_order {a b} {
-    expr {[cell_order $a] - [cell_order $b]}
-}
-
-# Each rule's cells go beside its own cells, in its channel where there is room.
+# A rule's new address select goes where the old one stood, its confident term beside the select,
+# and each tag select with its inverter beside the pins that take that tag bit.
 set rule_targets {}
 dict for {key -} $rules {
     lassign $key bank rule
-    set names [lsort -command compare_order [lsearch -all -inline -glob [dict keys $new_cells] eco_${bank}_[string map {u_update_ ""} $rule]_*]]
+    set prefix eco_${bank}_[string map {u_update_ ""} $rule]
+    set names [lsearch -all -inline -glob [dict keys $new_cells] ${prefix}_*]
     set group [dict get $new_cells [lindex $names 0]]
-    set target [cell_centre [dict keys [dict get $cells $key]]]
-    place_near $names $target $group
+    set target [dict get $rule_places $prefix]
+    set near_select {}
+    set own_targets {}
+    foreach name [lsort $names] {
+        if {[dict exists $cell_targets $name]} {
+            lappend own_targets $name
+        } elseif {![dict exists $placed_new $name]} {
+            lappend near_select $name
+        }
+    }
+    place_near $near_select $target $group
+    foreach name $own_targets {
+        place_near [list $name] [dict get $cell_targets $name] $group
+    }
     dict lappend rule_targets $group $target
 }
 
-# The threshold's buffers go beside the rules that they feed, the two of each side between their
-# channels, and its root beside the core copy.
+# A channel's threshold copies, their buffers and ~T'0 go beside the rules that they feed, the
+# two buffers of each side between their channels, and the tree's root beside the core copy.
 proc mean_point {points} {
     set x 0
     set y 0
@@ -612,7 +908,8 @@ proc mean_point {points} {
 
 set side_targets {}
 dict for {group targets} $rule_targets {
-    set names [lsearch -all -inline -glob [dict keys $new_cells] "eco_threshold_[string map {apt_update_ ""} $group]_*"]
+    set suffix [string map {apt_update_ ""} $group]
+    set names [lsearch -all -inline -regexp [dict keys $new_cells] "^eco_threshold_(d|copy|tie|both_high|low)_${suffix}(_\\d)?\$"]
     set target [mean_point $targets]
     place_near $names $target $group
     set side [expr {[lindex $target 0] < $die_middle ? "west" : "east"}]
@@ -622,7 +919,7 @@ dict for {side targets} $side_targets {
     set target [mean_point $targets]
     place_near [lsearch -all -inline -glob [dict keys $new_cells] "eco_threshold_$side?"] $target ""
 }
-set root_names [lsearch -all -inline -regexp [dict keys $new_cells] {^eco_threshold_(both_high|low|trunk\d)$}]
+set root_names [lsearch -all -inline -regexp [dict keys $new_cells] {^eco_threshold_trunk\d$}]
 set target [pin_centre $root_names]
 place_near $root_names $target ""
 
@@ -660,6 +957,18 @@ dict for {name pins} [net_pins $block] {
         incr rerouted
     } else {
         incr new_nets
+    }
+}
+# A swapped cell keeps its pins' names, but not their shapes.
+foreach name [dict keys $swapped_cells] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
 }
 global_route -end_incremental

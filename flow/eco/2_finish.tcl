@@ -1,4 +1,4 @@
-set input 1_patch
+set input 2_repair
 set corners {SS FF}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. setup.tcl]

@@ -9,6 +9,7 @@ ECO_LAYOUT_SRC ?= $(BUILD)/eco/src
 ECO_LAYOUT_RTL ?= $(if $(wildcard $(ECO_LAYOUT_SRC)/design.json),$(addprefix $(ECO_LAYOUT_SRC)/,$(shell \
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_LAYOUT_SRC)/design.json)))
 ECO_LAYOUT_SCRIPTS = flow/eco/1_patch.tcl flow/eco/apt_inputs.tcl
+ECO_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # CONTENT STAMPS
 # As in flow/flow.mk, in the ECO's folder.
@@ -32,13 +33,50 @@ endef
 $(ECO_LAYOUT_DIR)/closed.odb:
 	@mkdir -p $(@D) && ln -sfn $(abspath $(ECO_LAYOUT_INPUT)) $@
 
-$(ECO_LAYOUT_DIR)/1_patch.odb: $(call eco_stamps,$(ECO_LAYOUT_SCRIPTS) $(FLOW_COMMON) $(ECO_LAYOUT_INPUT))
+# SURVEY OF THE RULES
+# The closed netlist, and the nets of each rule that carry its select, lowering term and hit &
+# same_address, found by function (flow/eco/rule_nets.py), for the patch to change.
+$(ECO_LAYOUT_DIR)/closed.v: $(call eco_stamps,flow/write_netlist.tcl $(ECO_LAYOUT_INPUT))
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs && ln -sfn $(abspath $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/closed.odb \
+	    && { FLOW_DIR=$(ECO_LAYOUT_DIR) NETLIST_STAGE=closed NETLIST_FILE=$@ $(PLACE_AND_ROUTE) flow/write_netlist.tcl \
+	         > $(ECO_LAYOUT_DIR)/logs/closed_netlist.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/closed_netlist.log; exit 1; }; }
+
+$(ECO_LAYOUT_DIR)/rule_roots.tcl: $(call eco_stamps,flow/eco/rule_nets.py) $(ECO_LAYOUT_DIR)/closed.v
+	@python3 flow/eco/rule_nets.py survey $(ECO_LAYOUT_DIR)/closed.v $(ECO_LIBERTY_DIR) $@ > $(ECO_LAYOUT_DIR)/logs/survey.log 2>&1 \
+	    || { tail -5 $(ECO_LAYOUT_DIR)/logs/survey.log; rm -f $@; exit 1; }
+
+$(ECO_LAYOUT_DIR)/1_patch.odb: $(call eco_stamps,$(ECO_LAYOUT_SCRIPTS) $(FLOW_COMMON) $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/rule_roots.tcl
 	@ln -sfn $(abspath $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/closed.odb 2>/dev/null || { mkdir -p $(@D) \
-	    && ln -sfn $(abspath $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/closed.odb; } && $(call eco_stage,1_patch) \
+	    && ln -sfn $(abspath $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/closed.odb; } \
+	    && $(call eco_stage,1_patch,ECO_RULE_ROOTS=$(ECO_LAYOUT_DIR)/rule_roots.tcl) \
 	    && grep -E '^(rule inputs: .*INCOMPLETE|cells added|nets routed|router violations|antenna|stage time)' $(ECO_LAYOUT_DIR)/logs/1_patch.log
 
+# REPAIR
+$(ECO_LAYOUT_DIR)/2_repair.odb: $(call eco_stamps,flow/eco/2_repair.tcl $(ROUTED_REPAIR_HOOK) $(FLOW_COMMON)) $(ECO_LAYOUT_DIR)/1_patch.odb
+	@$(call eco_stage,2_repair,ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK)) \
+	    && grep -E '^(setup|hold|router violations|antenna|no path)' $(ECO_LAYOUT_DIR)/logs/2_repair.log
+
+# RULE NETS AFTER THE PATCH
+# Every net that leaves a rule with a result bit of the old rule carries the new rule's bit in the
+# netlist of the patch stage. The check follows each boundary net's readers by pin name, so it
+# reads the netlist before the repair, which swaps like pins; the proof covers the repair. The
+# second target runs the check on the closed netlist as if it were patched, and passes only if
+# the check fails there.
+.PHONY: eco-rule-nets eco-rule-nets-unpatched
+$(ECO_LAYOUT_DIR)/1_patch.v: $(call eco_stamps,flow/write_netlist.tcl) $(ECO_LAYOUT_DIR)/1_patch.odb
+	@{ FLOW_DIR=$(ECO_LAYOUT_DIR) NETLIST_STAGE=1_patch NETLIST_FILE=$@ $(PLACE_AND_ROUTE) flow/write_netlist.tcl \
+	    > $(ECO_LAYOUT_DIR)/logs/1_patch_netlist.log 2>&1 || { tail -20 $(ECO_LAYOUT_DIR)/logs/1_patch_netlist.log; exit 1; }; }
+
+eco-rule-nets: $(ECO_LAYOUT_DIR)/closed.v $(ECO_LAYOUT_DIR)/1_patch.v
+	@python3 flow/eco/rule_nets.py verify $^ $(ECO_LIBERTY_DIR) > $(ECO_LAYOUT_DIR)/logs/rule_nets.log 2>&1; \
+	    status=$$?; grep -E 'FAIL|misses' $(ECO_LAYOUT_DIR)/logs/rule_nets.log | tail -4; exit $$status
+
+eco-rule-nets-unpatched: $(ECO_LAYOUT_DIR)/closed.v
+	@! python3 flow/eco/rule_nets.py verify $< $< $(ECO_LIBERTY_DIR) > $(ECO_LAYOUT_DIR)/logs/rule_nets_unpatched.log 2>&1 \
+	    && tail -1 $(ECO_LAYOUT_DIR)/logs/rule_nets_unpatched.log && echo "the check fails on the closed netlist, as it must"
+
 # FINAL DATABASE, DEF AND NETLIST
-$(ECO_LAYOUT_DIR)/final.odb: $(call eco_stamps,flow/eco/2_finish.tcl $(FLOW_COMMON)) $(ECO_LAYOUT_DIR)/1_patch.odb
+$(ECO_LAYOUT_DIR)/final.odb: $(call eco_stamps,flow/eco/2_finish.tcl $(FLOW_COMMON)) $(ECO_LAYOUT_DIR)/2_repair.odb
 	@$(call eco_stage,2_finish) && grep -E '^nets without' $(ECO_LAYOUT_DIR)/logs/2_finish.log
 
 $(ECO_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.odb
@@ -58,23 +96,56 @@ $(ECO_LAYOUT_DIR)/reports/timing_%.txt: $(call eco_stamps,flow/eco/report_timing
 # from a synthesis of the patched RTL in the ECO's folder, whose netlist layout does not use; the
 # hints of the frozen synthesis left the proof without an answer. The proof keeps its stamps in a
 # folder of its own, since flow/flow.mk has rules for final.odb in whatever folder FLOW_DIR names.
-.PHONY: eco-layout eco-equivalence eco-cases eco-case-wrong-address
-eco-equivalence: $(ECO_LAYOUT_DIR)/final.v
+#
+# The threshold copies are folded into the core copy first (flow/eco/fold_copies.py), after a
+# check that each loads the core copy's D net on the ungated clock with scan tied off: no reset
+# sets them, and a proof from every power-up state finds no relation between the registers while
+# they stand (mode replace ran out of its budget, mode settled found no relation). The second
+# target checks that the fold refuses copies taken for the wrong bit.
+.PHONY: eco-layout eco-equivalence eco-fold-swapped-fails
+$(ECO_LAYOUT_DIR)/folded.v: $(call eco_stamps,flow/eco/fold_copies.py flow/eco/rule_nets.py) $(ECO_LAYOUT_DIR)/final.v
+	@python3 flow/eco/fold_copies.py $(ECO_LAYOUT_DIR)/final.v $@ $(ECO_LIBERTY_DIR) > $(ECO_LAYOUT_DIR)/logs/fold_copies.log 2>&1 \
+	    || { grep FAIL $(ECO_LAYOUT_DIR)/logs/fold_copies.log | head -5; rm -f $@; exit 1; }; tail -1 $(ECO_LAYOUT_DIR)/logs/fold_copies.log
+
+eco-fold-swapped-fails: $(ECO_LAYOUT_DIR)/final.v
+	@! python3 flow/eco/fold_copies.py $< $(ECO_LAYOUT_DIR)/folded_swapped.v $(ECO_LIBERTY_DIR) --swap \
+	    > $(ECO_LAYOUT_DIR)/logs/fold_swapped.log 2>&1 && grep -c FAIL $(ECO_LAYOUT_DIR)/logs/fold_swapped.log \
+	    && echo "the fold refuses copies of the wrong bit, as it must"
+
+eco-equivalence: $(ECO_LAYOUT_DIR)/folded.v
 	@test -d $(ECO_LAYOUT_SRC)/rtl || { echo "no $(ECO_LAYOUT_SRC)/rtl: the patched sources are made first"; exit 1; }; \
 	    $(MAKE) --no-print-directory equivalence FLOW_DIR=$(ECO_LAYOUT_DIR)/proof SYNTH_DIR=$(ECO_LAYOUT_DIR)/synth \
+	        ECO_LAYOUT_INPUT=$(ECO_LAYOUT_INPUT) \
 	        NETLIST=$(ECO_LAYOUT_DIR)/synth/lepus_lap.v RTL="$(ECO_LAYOUT_RTL)" \
 	        EQUIVALENCE_CANDIDATE=$< EQUIVALENCE_DIR=$(ECO_LAYOUT_DIR)/equivalence
 
-# CASE TABLE
-# The frozen rule behind the input patch against the settled rule, over every valid bit,
-# confidence and threshold, by the simulator's command line of tools/checks.mk. The second target
-# runs a wrong patch and must fail.
-ECO_CASES_RUN = $(subst {top},patch_cases,$(subst {files},$(CURDIR)/flow/eco/patch_cases.sv $(CURDIR)/rtl/lap_apt_update.v,$(GATE_SIMULATE)))
-
-eco-cases:
-	@mkdir -p $(ECO_LAYOUT_DIR)/cases && cd $(ECO_LAYOUT_DIR)/cases && $(subst {plusargs},,$(ECO_CASES_RUN))
-
-eco-case-wrong-address:
-	@mkdir -p $(ECO_LAYOUT_DIR)/cases && cd $(ECO_LAYOUT_DIR)/cases && $(subst {plusargs},+wrong_address_bit,$(ECO_CASES_RUN))
-
 eco-layout: $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/reports/timing_closed.txt $(ECO_LAYOUT_DIR)/reports/timing_final.txt
+
+# SYNTHESIS OF THE PATCHED RTL
+# The netlist that sign-off compares the late change's layout with ([files] synth of its
+# configuration), in the folder that the proof above takes its hints from.
+ECO_SYNTH_DIR = $(ECO_LAYOUT_DIR)/synth
+.PHONY: eco-synth eco-views eco-signoff
+eco-synth:
+	@test -d $(ECO_LAYOUT_SRC)/rtl || $(MAKE) --no-print-directory eco-src; \
+	    $(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/lepus_lap.v FLOW_DIR=$(ECO_LAYOUT_DIR)/proof ECO_LAYOUT_INPUT=$(ECO_LAYOUT_INPUT) \
+	        SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_SYNTH_DIR)/lepus_lap.v RTL='$$(ECO_LAYOUT_RTL)'
+
+# HAND-OFF VIEWS OF THE LATE CHANGE
+eco-views: $(ECO_LAYOUT_DIR)/final.gds
+	@$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_BUILD)/views
+
+# SIGN-OFF OF THE LATE CHANGE
+eco-signoff: eco-src eco-synth eco-layout eco-views eco-macros-kept
+	signoff run $(ECO_CONFIG) -j $(ECO_JOBS)
+
+# MACROS KEPT
+# The 33 macros of the late change's layout against the closed one (place, orientation, status);
+# the second target moves one by a unit in memory and passes only if the check fails.
+.PHONY: eco-macros-kept eco-macros-moved-fails
+eco-macros-kept: $(ECO_LAYOUT_DIR)/final.def
+	@python3 flow/eco/check_macros_kept.py $(FLOW_DIR)/final.def $<
+
+eco-macros-moved-fails: $(ECO_LAYOUT_DIR)/final.def
+	@! python3 flow/eco/check_macros_kept.py $(FLOW_DIR)/final.def $< --move 'apt\[0\].u_bank.u_sram.u_macro' \
+	    && echo "the check fails on a moved macro, as it must"

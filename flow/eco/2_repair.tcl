@@ -1,0 +1,61 @@
+set input 1_patch
+set corners {SS FF}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. setup.tcl]
+
+# REPAIR OF THE LATE CHANGE
+# As the flow's repair stage does on the closed layout, on the patched one: extracted timing
+# first, then the routed repair (the layout tool's own through the hook that the make include
+# names, or one round of OpenROAD's repair_timing), only where a path misses.
+keep_port_buffers
+read_extracted 1_patch
+set setup_before [sta::worst_slack -max -corner SS]
+set hold_before [sta::worst_slack -min -corner FF]
+puts [format "setup at SS before repair, extracted: WNS %.1f ps, TNS %.1f ps" $setup_before [sta::total_negative_slack -max -corner SS]]
+puts [format "hold at FF before repair, extracted: WNS %.1f ps, TNS %.1f ps" $hold_before [sta::total_negative_slack -min -corner FF]]
+set block [ord::get_db_block]
+
+if {$setup_before < 0 || $hold_before < $routed_hold_floor} {
+    if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
+        source $::env(ROUTED_REPAIR_HOOK)
+    } else {
+        foreach inst [$block getInsts] {
+            if {[string match FILLER_* [$inst getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        set pins_before [net_pins $block]
+        global_route -start_incremental
+        repair_timing -hold_margin $routed_hold_margin
+        detailed_placement
+        set rerouted 0
+        dict for {name pins} [net_pins $block] {
+            if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
+        }
+        global_route -end_incremental
+        file delete $flow_dir/reports/repair_route_drc.rpt
+        detailed_route -output_drc $flow_dir/reports/repair_route_drc.rpt -verbose 1
+        puts "nets routed again after repair: $rerouted"
+    }
+    filler_placement $fill_cells
+} else {
+    puts "no path misses: no repair"
+}
+global_connect
+check_placement
+
+# AFTER
+file delete $flow_dir/reports/repair_drc.rpt
+drt::check_drc -output_file $flow_dir/reports/repair_drc.rpt
+puts "router violations after repair: [lindex [count_markers $flow_dir/reports/repair_drc.rpt] 0]"
+puts "antenna violations after repair: [check_antennas]"
+read_extracted 2_repair
+puts [format "setup at SS after repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]
+puts [format "hold at FF after repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
+
+write_db $flow_dir/2_repair.odb
