@@ -9,8 +9,14 @@ def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
 # CLOSED DATABASE
-# The late change lands on the closed layout: outline, pins and their order are kept, and under
-# 3% of the instances are added, removed or resized.
+# The late change lands on the closed layout: ports, pins, their order and the outline are kept,
+# and under 3% of the instances are added, removed or resized. Not kept, with their reasons:
+#   placement   the routed repair of the change moves standard cells beside the ones it sizes
+#               (566 in the change's layout), and the patch replaces 11 select cells by cells of
+#               another function; the 33 macros, which this item would also cover, are held to
+#               their places by make eco-macros-kept (eco/README.rst);
+#   clock_tree  the change adds 24 copies of the APT threshold registers as sinks of existing
+#               leaves of the ungated tree; the tree's buffers and gates are not touched.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -121,3 +127,7 @@ reason = "no queue entry gets older than 9 in the age logic: the oldest entry is
 [[rebuilt]]
 committed = "views/eco/lepus_lap.lef"
 built = "build/eco/views/lepus_lap.lef"
+
+[[rebuilt]]
+committed = "views/eco/lepus_lap_*.lib"
+built = "build/eco/views/lepus_lap_*.lib"

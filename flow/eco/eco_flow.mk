@@ -132,8 +132,18 @@ eco-synth:
 	        SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_SYNTH_DIR)/lepus_lap.v RTL='$$(ECO_LAYOUT_RTL)'
 
 # HAND-OFF VIEWS OF THE LATE CHANGE
+# Made as the closed layout's are (flow/views.mk), into build/eco/views; update-eco-views copies
+# the committed ones into views/eco once the change's layout is accepted.
+.PHONY: update-eco-views check-eco-views
+ECO_VIEWS = VIEWS_SOURCE=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_CONSTRAINTS=$(ECO_LAYOUT_SRC)/constraints
 eco-views: $(ECO_LAYOUT_DIR)/final.gds
-	@$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_BUILD)/views
+	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+check-eco-views: eco-views
+	@$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
+
+update-eco-views: eco-views
+	@mkdir -p views/eco && cp $(ECO_BUILD)/views/lepus_lap.lef $(ECO_BUILD)/views/lepus_lap_*.lib views/eco/
 
 # SIGN-OFF OF THE LATE CHANGE
 eco-signoff: eco-src eco-synth eco-layout eco-views eco-macros-kept
