@@ -46,7 +46,11 @@ check-route: $(BUILD)/flow/final.def
 	python3 flow/check_route.py $(BUILD)/flow/logs
 
 # CONTINUOUS INTEGRATION
-CI_STEPS ?= function place early check-floorplan finish check-route equivalence
+# The late change's layout follows: its patch, repair and route on the closed database, the
+# checks of its rule nets and macros (each with the run that must fail), and its proof.
+CI_STEPS ?= function place early check-floorplan finish check-route equivalence \
+    eco-src eco-layout eco-rule-nets eco-rule-nets-unpatched eco-fold-swapped-fails \
+    eco-macros-kept eco-macros-moved-fails eco-equivalence
 
 ci: export EQUIVALENCE_STAGE = final
 ci:

@@ -133,8 +133,9 @@ proc has_polarity {key inverted} {
 # front of the address select, whose paths have 5 to 100 ps to spare. Each channel therefore gets
 # its own copy of the three registers, clocked from the ungated clock tree as the core copy is and
 # loaded from the same D nets, so that it holds the same value at every edge; the copies' D inputs
-# have the whole period to come across the die. The copies are not on a scan chain: their scan
-# inputs are tied low.
+# have the whole period to come across the die. Every flop is a scan flop: the three copies of a
+# channel join the clk chain of the chain flop nearest the channel's middle, after it, and take
+# its successor's scan enable; the chain list of the closed layout is written again with them.
 set placement_group ""
 set copy_sources {}
 foreach bit {0 1 2} {
@@ -187,6 +188,35 @@ foreach bit {0 1 2} {
     }
 }
 
+# The closed layout's chains, as {CLOCK NAMES} by chain number.
+set chain_file [open $::env(ECO_CLOSED_CHAINS)]
+set chains {}
+foreach line [split [string trim [read $chain_file]] "\n"] {
+    lassign [split $line "\t"] chain clock position name
+    if {![dict exists $chains $chain]} {
+        dict set chains $chain [list $clock {}]
+    }
+    lassign [dict get $chains $chain] chain_clock names
+    if {$position != [llength $names] || $clock ne $chain_clock} {
+        error "chain list: $line is out of order"
+    }
+    dict set chains $chain [list $clock [concat $names [list $name]]]
+}
+close $chain_file
+set chain_places {}
+dict for {chain item} $chains {
+    lassign $item clock names
+    if {$clock ne $copy_port} continue
+    for {set index 0} {$index < [llength $names] - 1} {incr index} {
+        set name [lindex $names $index]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "chain $chain: no flop $name"
+        }
+        lappend chain_places [list $chain $index {*}[$inst getLocation]]
+    }
+}
+
 set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set branches {}
 set bank_groups {}
@@ -208,16 +238,36 @@ foreach group [$block getGroups] {
         }
     }
     dict set copy_clocks $placement_group [list [$best getName] [expr {$best_distance / 1000.0}]]
-    set tie [add_net eco_threshold_tie_${first}_${second}_out]
-    add_cell eco_threshold_tie_${first}_$second TIELOx1_ASAP7_75t_R [dict create L $tie]
+    # The chain flop nearest the middle, not the last of its chain, and its successor.
+    set nearest ""
+    foreach place $chain_places {
+        lassign $place chain index x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest [list $chain $index]
+            set nearest_distance $distance
+        }
+    }
+    lassign $nearest chain index
+    lassign [dict get $chains $chain] clock names
+    set successor [$block findInst [lindex $names [expr {$index + 1}]]]
+    set scan_in [[$successor findITerm SI] getNet]
+    set scan_enable [[$successor findITerm SE] getNet]
     set copies {}
+    set copy_names {}
     foreach bit {0 1 2} {
         set d [gate eco_threshold_d_${first}_${second}_$bit BUFx4_ASAP7_75t_L [dict create A [dict get $trunks $side $bit]]]
         set q [add_net eco_threshold_copy_${first}_${second}_${bit}_qn]
         add_cell eco_threshold_copy_${first}_${second}_$bit SDFHx2_ASAP7_75t_L \
-            [dict create CLK $best D $d SE $tie SI $tie QN $q]
+            [dict create CLK $best D $d SE $scan_enable SI $scan_in QN $q]
+        set scan_in $q
         dict set copies $bit $q
+        lappend copy_names eco_threshold_copy_${first}_${second}_$bit
     }
+    [$successor findITerm SI] disconnect
+    [$successor findITerm SI] connect $scan_in
+    dict set chains $chain [list $clock [linsert $names [expr {$index + 1}] {*}$copy_names]]
+    dict set copy_chains $placement_group [list $chain [lindex $names $index] [expr {$nearest_distance / 1000.0}]]
     # ~T'0 beside the copies; ~T'1 and ~T'2 straight from them.
     set both_high [gate eco_threshold_both_high_${first}_$second NAND2x1_ASAP7_75t_L [dict create A [dict get $copies 1] B [dict get $copies 2]]]
     set low [gate eco_threshold_low_${first}_$second AND2x2_ASAP7_75t_L [dict create A [dict get $copies 0] B $both_high]]
@@ -230,7 +280,16 @@ foreach group [$block getGroups] {
 }
 dict for {group clock} $copy_clocks {
     puts [format "threshold copies of %s: clock %s, its driver %.1f um from the channel's middle" $group {*}$clock]
+    puts [format "threshold copies of %s: chain %d after %s, %.1f um from the channel's middle" $group {*}[dict get $copy_chains $group]]
 }
+set chain_file [open $flow_dir/scan_chains.txt w]
+dict for {chain item} $chains {
+    lassign $item clock names
+    for {set index 0} {$index < [llength $names]} {incr index} {
+        puts $chain_file "$chain\t$clock\t$index\t[lindex $names $index]"
+    }
+}
+close $chain_file
 
 # EDITS OF A ROOT'S DRIVER
 # A cell that changes master keeps its name, place and pins' names.

@@ -15,32 +15,47 @@ puts [format "setup at SS before repair, extracted: WNS %.1f ps, TNS %.1f ps" $s
 puts [format "hold at FF before repair, extracted: WNS %.1f ps, TNS %.1f ps" $hold_before [sta::total_negative_slack -min -corner FF]]
 set block [ord::get_db_block]
 
+# One round of OpenROAD's repair_timing on the extracted parasitics, with the nets whose pins
+# changed or moved routed again.
+proc plain_repair {} {
+    global block flow_dir routed_hold_margin
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    repair_timing -hold_margin $routed_hold_margin
+    detailed_placement
+    set rerouted 0
+    dict for {name pins} [net_pins $block] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    global_route -end_incremental
+    file delete $flow_dir/reports/repair_route_drc.rpt
+    detailed_route -output_drc $flow_dir/reports/repair_route_drc.rpt -verbose 1
+    puts "nets routed again after repair: $rerouted"
+}
+
+# Where the layout tool's repair leaves a setup miss, one round of OpenROAD's repair_timing
+# follows it on the parasitics extracted again.
 if {$setup_before < 0 || $hold_before < $routed_hold_floor} {
     if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
         source $::env(ROUTED_REPAIR_HOOK)
+        read_extracted 2_repair_hook
+        set setup_hook [sta::worst_slack -max -corner SS]
+        puts [format "setup at SS after the routed repair, extracted: WNS %.1f ps" $setup_hook]
+        if {$setup_hook < 0} {
+            plain_repair
+        }
     } else {
-        foreach inst [$block getInsts] {
-            if {[string match FILLER_* [$inst getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        set pins_before [net_pins $block]
-        global_route -start_incremental
-        repair_timing -hold_margin $routed_hold_margin
-        detailed_placement
-        set rerouted 0
-        dict for {name pins} [net_pins $block] {
-            if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            incr rerouted
-        }
-        global_route -end_incremental
-        file delete $flow_dir/reports/repair_route_drc.rpt
-        detailed_route -output_drc $flow_dir/reports/repair_route_drc.rpt -verbose 1
-        puts "nets routed again after repair: $rerouted"
+        plain_repair
     }
     filler_placement $fill_cells
 } else {

@@ -4,6 +4,7 @@
 
 # The closed database that the ECO starts from, the ECO's own folder and the patched sources.
 ECO_LAYOUT_INPUT ?= $(FLOW_DIR)/final.odb
+ECO_LAYOUT_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 ECO_LAYOUT_DIR ?= $(BUILD)/eco/flow
 ECO_LAYOUT_SRC ?= $(BUILD)/eco/src
 ECO_LAYOUT_RTL ?= $(if $(wildcard $(ECO_LAYOUT_SRC)/design.json),$(addprefix $(ECO_LAYOUT_SRC)/,$(shell \
@@ -45,10 +46,11 @@ $(ECO_LAYOUT_DIR)/rule_roots.tcl: $(call eco_stamps,flow/eco/rule_nets.py) $(ECO
 	@python3 flow/eco/rule_nets.py survey $(ECO_LAYOUT_DIR)/closed.v $(ECO_LIBERTY_DIR) $@ > $(ECO_LAYOUT_DIR)/logs/survey.log 2>&1 \
 	    || { tail -5 $(ECO_LAYOUT_DIR)/logs/survey.log; rm -f $@; exit 1; }
 
-$(ECO_LAYOUT_DIR)/1_patch.odb: $(call eco_stamps,$(ECO_LAYOUT_SCRIPTS) $(FLOW_COMMON) $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/rule_roots.tcl
+$(ECO_LAYOUT_DIR)/1_patch.odb: $(call eco_stamps,$(ECO_LAYOUT_SCRIPTS) $(FLOW_COMMON) $(ECO_LAYOUT_INPUT) $(ECO_LAYOUT_CHAINS)) \
+        $(ECO_LAYOUT_DIR)/rule_roots.tcl
 	@ln -sfn $(abspath $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/closed.odb 2>/dev/null || { mkdir -p $(@D) \
 	    && ln -sfn $(abspath $(ECO_LAYOUT_INPUT)) $(ECO_LAYOUT_DIR)/closed.odb; } \
-	    && $(call eco_stage,1_patch,ECO_RULE_ROOTS=$(ECO_LAYOUT_DIR)/rule_roots.tcl) \
+	    && $(call eco_stage,1_patch,ECO_RULE_ROOTS=$(ECO_LAYOUT_DIR)/rule_roots.tcl ECO_CLOSED_CHAINS=$(ECO_LAYOUT_CHAINS)) \
 	    && grep -E '^(rule inputs: .*INCOMPLETE|cells added|nets routed|router violations|antenna|stage time)' $(ECO_LAYOUT_DIR)/logs/1_patch.log
 
 # REPAIR
@@ -98,10 +100,10 @@ $(ECO_LAYOUT_DIR)/reports/timing_%.txt: $(call eco_stamps,flow/eco/report_timing
 # folder of its own, since flow/flow.mk has rules for final.odb in whatever folder FLOW_DIR names.
 #
 # The threshold copies are folded into the core copy first (flow/eco/fold_copies.py), after a
-# check that each loads the core copy's D net on the ungated clock with scan tied off: no reset
-# sets them, and a proof from every power-up state finds no relation between the registers while
-# they stand (mode replace ran out of its budget, mode settled found no relation). The second
-# target checks that the fold refuses copies taken for the wrong bit.
+# check that each loads the core copy's D net on the ungated clock, with its scan enable from
+# scan_en: no reset sets them, and a proof from every power-up state finds no relation between
+# the registers while they stand (tools/README.rst). The second target checks that the fold
+# refuses copies taken for the wrong bit.
 .PHONY: eco-layout eco-equivalence eco-fold-swapped-fails
 $(ECO_LAYOUT_DIR)/folded.v: $(call eco_stamps,flow/eco/fold_copies.py flow/eco/rule_nets.py) $(ECO_LAYOUT_DIR)/final.v
 	@python3 flow/eco/fold_copies.py $(ECO_LAYOUT_DIR)/final.v $@ $(ECO_LIBERTY_DIR) > $(ECO_LAYOUT_DIR)/logs/fold_copies.log 2>&1 \
@@ -115,7 +117,7 @@ eco-fold-swapped-fails: $(ECO_LAYOUT_DIR)/final.v
 eco-equivalence: $(ECO_LAYOUT_DIR)/folded.v
 	@test -d $(ECO_LAYOUT_SRC)/rtl || { echo "no $(ECO_LAYOUT_SRC)/rtl: the patched sources are made first"; exit 1; }; \
 	    $(MAKE) --no-print-directory equivalence FLOW_DIR=$(ECO_LAYOUT_DIR)/proof SYNTH_DIR=$(ECO_LAYOUT_DIR)/synth \
-	        ECO_LAYOUT_INPUT=$(ECO_LAYOUT_INPUT) \
+	        ECO_LAYOUT_INPUT=$(ECO_LAYOUT_INPUT) ECO_LAYOUT_CHAINS=$(ECO_LAYOUT_CHAINS) \
 	        NETLIST=$(ECO_LAYOUT_DIR)/synth/lepus_lap.v RTL="$(ECO_LAYOUT_RTL)" \
 	        EQUIVALENCE_CANDIDATE=$< EQUIVALENCE_DIR=$(ECO_LAYOUT_DIR)/equivalence
 
@@ -128,7 +130,7 @@ ECO_SYNTH_DIR = $(ECO_LAYOUT_DIR)/synth
 .PHONY: eco-synth eco-views eco-signoff
 eco-synth:
 	@test -d $(ECO_LAYOUT_SRC)/rtl || $(MAKE) --no-print-directory eco-src; \
-	    $(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/lepus_lap.v FLOW_DIR=$(ECO_LAYOUT_DIR)/proof ECO_LAYOUT_INPUT=$(ECO_LAYOUT_INPUT) \
+	    $(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/lepus_lap.v FLOW_DIR=$(ECO_LAYOUT_DIR)/proof ECO_LAYOUT_INPUT=$(ECO_LAYOUT_INPUT) ECO_LAYOUT_CHAINS=$(ECO_LAYOUT_CHAINS) \
 	        SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_SYNTH_DIR)/lepus_lap.v RTL='$$(ECO_LAYOUT_RTL)'
 
 # HAND-OFF VIEWS OF THE LATE CHANGE
@@ -159,3 +161,15 @@ eco-macros-kept: $(ECO_LAYOUT_DIR)/final.def
 eco-macros-moved-fails: $(ECO_LAYOUT_DIR)/final.def
 	@! python3 flow/eco/check_macros_kept.py $(FLOW_DIR)/final.def $< --move 'apt\[0\].u_bank.u_sram.u_macro' \
 	    && echo "the check fails on a moved macro, as it must"
+
+# THE PROJECT'S OWN CHECKS OF THE LATE CHANGE'S NETLIST
+# Scan shift through every chain (the chain list of the patch stage, with the threshold copies in
+# it), no unknown control output after reset, and idle against full-load power with the patched
+# bench, as scripts/sim_checks.mk runs them on the closed layout.
+ECO_CHECKS = CHECKS_FLOW_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_BUILD)/checks CHECK_DESIGN=$(ECO_BUILD)/design.json
+.PHONY: eco-checks
+$(ECO_LAYOUT_DIR)/scan_chains.txt: $(ECO_LAYOUT_DIR)/1_patch.odb
+	@test -f $@ || { echo "the patch stage wrote no $@"; exit 1; }
+
+eco-checks: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_DIR)/scan_chains.txt
+	@$(MAKE) --no-print-directory scan-shift reset-x idle-power $(ECO_CHECKS)

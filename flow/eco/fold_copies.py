@@ -10,8 +10,9 @@ the registers. This script checks, for every copy, that
   - its D net is the core copy's D net of the same bit, through buffers only;
   - its clock net is a leaf of the ungated tree of the core copy's clock port, through buffers only,
     as the core copy's own is;
-  - its scan enable and scan input are tied low, as the core copy's scan enable is in the proof
-    (scan_en = 0),
+  - its scan enable comes from the port scan_en through buffers and an even number of
+    inverters, so that it is low where the proof holds scan_en at 0 (its scan input only serves
+    the chain),
 
 so that at every edge it loads what the core copy loads and holds the same value from the first
 edge on. It then writes a netlist in which each copy is taken out and its output net is driven by
@@ -45,6 +46,24 @@ def through_buffers(netlist, net, limit=40):
     return nets, None
 
 
+def scan_enable_port(netlist, net, limit=60):
+    """The port at the head of a net's driver chain of buffers and inverters, if their inversions
+    cancel; None otherwise."""
+    inversions = 0
+    for _ in range(limit):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return net if inversions % 2 == 0 else None
+        cell, pin = driver
+        master, pins = netlist.cells[cell]
+        if re.match(r"^(INV|CKINV)", master):
+            inversions += 1
+        elif not re.match(r"^(BUF|HB)", master):
+            return None
+        net = pins["A"]
+    return None
+
+
 def main():
     args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
     swap = "--swap" in sys.argv
@@ -74,10 +93,8 @@ def main():
         clock_nets, clock_end = through_buffers(netlist, pins["CLK"])
         if clock_end is not None or clock_nets[-1] != core[taken]["port"]:
             faults.append(f"its clock is not a buffered leaf of port {core[taken]['port']}")
-        for pin in ("SE", "SI"):
-            driver = netlist.driver.get(pins.get(pin, ""))
-            if driver is None or not netlist.cells[driver[0]][0].startswith("TIELO"):
-                faults.append(f"{pin} is not tied low")
+        if scan_enable_port(netlist, pins.get("SE", "")) != "scan_en":
+            faults.append("SE does not come from scan_en through buffers and inverter pairs")
         if "QN" not in pins or "Q" in pins:
             faults.append("it drives other than QN")
         status = "FAIL" if faults else "pass"
