@@ -16,8 +16,10 @@ puts [format "hold at FF before repair, extracted: WNS %.1f ps, TNS %.1f ps" $ho
 set block [ord::get_db_block]
 
 # One round of OpenROAD's repair_timing on the extracted parasitics, with the nets whose pins
-# changed or moved routed again.
-proc plain_repair {} {
+# changed or moved routed again. After the routed repair it mends setup only: with the hold
+# margin too it added 2,306 hold buffers over the whole block, which took the change past its
+# bound on touched cells (3.49% against 3%).
+proc plain_repair {{setup_only 0}} {
     global block flow_dir routed_hold_margin
     foreach inst [$block getInsts] {
         if {[string match FILLER_* [$inst getName]]} {
@@ -26,7 +28,11 @@ proc plain_repair {} {
     }
     set pins_before [net_pins $block]
     global_route -start_incremental
-    repair_timing -hold_margin $routed_hold_margin
+    if {$setup_only} {
+        repair_timing -setup
+    } else {
+        repair_timing -hold_margin $routed_hold_margin
+    }
     detailed_placement
     set rerouted 0
     dict for {name pins} [net_pins $block] {
@@ -52,7 +58,7 @@ if {$setup_before < 0 || $hold_before < $routed_hold_floor} {
         set setup_hook [sta::worst_slack -max -corner SS]
         puts [format "setup at SS after the routed repair, extracted: WNS %.1f ps" $setup_hook]
         if {$setup_hook < 0} {
-            plain_repair
+            plain_repair 1
         }
     } else {
         plain_repair
