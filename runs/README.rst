@@ -9,7 +9,9 @@ layout, taps and macros included. Runs 6 to 15 were built from working
 trees between commits 7b1ccfa and 7440ecf, each differing from the one
 before as its record says; run 16 is the committed flow. Hold buffers count
 those of the tree, route and repair stages. Records of the runs that decided
-something follow the table.
+something follow the table. ECO rows are layouts of the late change on a
+routed database; their cells are those that the patch added, and the
+utilization and hold buffers stay those of the database under them.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +181,61 @@ something follow the table.
      - 114,232
      - 69.1%
      - 8,478
+   * - ECO 1
+     - 51da62b
+     - late change on run 5, routed
+     - -548.6 global-route estimate
+     - 
+     - 
+     - 
+     - 325
+     - +2,010 cells
+     - 
+     - 
+   * - ECO 2
+     - working tree before e4d9234
+     - late change on run 16, repaired
+     - -262.7 extracted
+     - -198,444
+     - +5.3 extracted
+     - 
+     - 0
+     - +1,252 cells
+     - 
+     - 
+   * - ECO 3
+     - e4d9234
+     - late change on run 16, GDS
+     - +0.1 extracted
+     - 0
+     - +5.5 extracted
+     - 
+     - 0
+     - +1,301 cells
+     - 
+     - 
+   * - ECO 4
+     - e4be6eb
+     - late change on run 16, GDS; touched-cell goal failed (3.49%)
+     - -1.4 extracted
+     - -2.1
+     - +5.0 extracted
+     - 
+     - 0
+     - +1,293 cells
+     - 
+     - +2,306 in the repair
+   * - ECO 5
+     - 9cb895e
+     - late change on run 16, GDS, release run
+     - -0.7 extracted
+     - -0.7
+     - +5.0 extracted
+     - 
+     - 0
+     - +1,293 cells
+     - 
+     - 
 
 
 Records
@@ -200,3 +257,7 @@ Records
 * ``runs/run16_closure.rst``: the closed layout and its whole sign-off run.
 * ``runs/eco1_patch_layout.rst``: the first layout attempt of the late
   change on the routed database.
+* ``runs/eco2_behind_compares.rst``: ECO attempts 2 to 5, the late change
+  behind the rules' compares, the threshold copies and the closed ECO.
+* ``runs/release/``: the console output of the release runs of both
+  configurations.
