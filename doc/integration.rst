@@ -184,6 +184,25 @@ its inverted output to the next, so a chain of odd length delivers its
 pattern inverted and the three chains of 1,066 in phase. A full load takes
 1,067 shift cycles.
 
+The late change's layout adds 24 flip-flops, three copies of the APT threshold registers in
+each channel, to the chains after the chain flop nearest each channel. Its chain list is
+``build/eco/flow/scan_chains.txt``.
+
+.. table:: Chains of the late change's layout (ECO attempt 4)
+
+   ====================  ===========  ==========
+   Chain                 Clock        Flip-flops
+   ====================  ===========  ==========
+   0                     ``axi_clk``  75
+   1, 15                 ``clk``      1,073
+   2, 5, 11, 14          ``clk``      1,070
+   3, 8, 13              ``clk``      1,066
+   the other 6           ``clk``      1,067
+   ====================  ===========  ==========
+
+There a full load takes 1,073 shift cycles, and the chains of 1,066 and 1,070 deliver their
+pattern in phase.
+
 In shift mode both clocks run at 10 ns from one source with aligned edges,
 ``scan_en`` and ``test_mode`` are high, and every port has 4 ns outside
 in each direction. In functional mode the parent must hold ``scan_en`` and
@@ -214,12 +233,14 @@ the clock port's driving cell into every arc. One corner to a session keeps
 the fast model from taking the slow corner's clock-to-output, which would
 hide hold misses at the parent.
 
-The views come from the closed database of the flow. The late change's
-stage builds its ECO database from that one, and its views are written by
-the same target pointed at it (``VIEWS_SOURCE``) with the patched
-constraints. Sign-off compares the committed LEF and Liberty with those
-just built, and holds the Liberty figures to 1%. The committed LEF and
-Liberty views were written from the run 16 layout, the closed one.
+The views in ``views/`` come from the closed database of the flow, the run 16 layout. The late
+change's stage builds its ECO database from that one (``build/eco/flow``), and its views are
+written by the same target pointed at it (``make eco-views``: ``VIEWS_SOURCE`` and
+``VIEWS_DIR`` set, with the patched constraints) into ``build/eco/views``; its LEF and Liberty
+are committed in ``views/eco/``, from ECO attempt 4. The late change's LEF equals the closed
+one; its Liberty differs in the timing of the paths that it changed. Each configuration's
+sign-off compares its committed LEF and Liberty with those just built, and holds the Liberty
+figures to 1%.
 
 .. table:: Liberty figures of the run 16 views (ps), at 20 ps clock and data transitions and 5 fF
 
@@ -278,7 +299,16 @@ Signed off
 The whole sign-off run of run 16, the closed layout, is recorded in
 runs/signoff.csv and in the Lepus-LAP Runs, run 16. On that layout the flow
 reads +0.8 ps of setup at SS and +5.2 ps of hold at FF, with extracted
-parasitics.
+parasitics. Its release run (``signoff run signoff/lepus_lap.toml --release``) ended SIGNOFF
+PASS with 30 checks passed (runs/release/lepus_lap.log).
+
+The late change's layout, ECO attempt 5 in the Lepus-LAP Runs, is signed off with
+``signoff/lepus_lap_eco.toml``: its release run passed all 30 checks that judge the design and failed the
+record item alone, since runs/signoff.csv has no wire-length row for it, so it ended SIGNOFF FAIL
+(runs/release/lepus_lap_eco.log). Sign-off reads setup +5.9 ps and hold +3.4 ps in
+both modes at SS, TT and FF, and the change touched 1.28% of the closed database's placed cells.
+The project's own scan shift, reset and idle-power checks pass on it (``make eco-checks``), and
+its macros stand where they stood (``make eco-macros-kept``).
 
 The earlier whole sign-off run of run 5 ended SIGNOFF OPEN. It passed setup
 and hold in both modes at SS, TT and FF (worst setup +4.2 ps at SS, worst
@@ -307,6 +337,8 @@ Estimated
 Not checked
 ~~~~~~~~~~~
 
+* On the late change's layout, the project's own clock and utilization check
+  (``make check-layout``) and the clock reports were not run; sign-off's clocks check ran.
 * Parent-level timing with these views was not run. Sign-off does not
   judge a block's Liberty against its layout, or whether the parent's
   budgets match the block's.

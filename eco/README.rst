@@ -135,10 +135,12 @@ the clock tree's cells stay; nothing is placed again globally.
        levels). Each channel gets its own copy of the three threshold registers, loaded from the
        core copy's D nets and clocked from the nearest leaf of the ungated tree, since the core
        copy lies up to 250 um from the banks and its path would stand in front of the select.
-       New cells go into fill beside what they connect to; detailed placement moves only them;
+       The copies join the clk chain of the nearest chain flop, and the stage writes the chain
+       list again (``build/eco/flow/scan_chains.txt``). New cells go into fill beside what they connect to; detailed placement moves only them;
        the changed nets are routed again incrementally.
    * - ``2_repair.tcl``
-     - Extracted timing, and where a path misses, the routed repair of the closed flow
+     - Extracted timing, and where a path misses, the routed repair of the closed flow; where
+       setup still misses after it, one round of OpenROAD's repair_timing for setup alone
    * - ``2_finish.tcl``
      - checks, the final database, DEF and netlist; then the GDS merge
 
@@ -162,7 +164,7 @@ Checks of the layout of the change:
        differs from the core copy until the first edge, and the proof found no relation between
        the registers while the copies stood. ``flow/eco/fold_copies.py`` therefore checks that
        each copy loads the core copy's D net through buffers, on a buffered leaf of the same
-       clock port, with its scan enable and scan input tied low, so that it holds the core
+       clock port, with its scan enable from ``scan_en``, so that it holds the core
        copy's value from the first edge; it then takes the copies out, drives their outputs
        from the core copy, and the proof compares that netlist
    * - ``make eco-fold-swapped-fails``
@@ -171,6 +173,9 @@ Checks of the layout of the change:
      - the 33 macros stand where they stood (place, orientation, status), since sign-off's
        frozen check has no item for macros alone; and the check of a layout with one macro
        moved by a unit, which passes only if the check fails
+   * - ``make eco-checks``
+     - the project's own scan shift, unknown-after-reset and idle-power checks on the change's
+       final netlist, with its chain list and the patched bench
    * - ``make eco-synth``, ``make eco-views``
      - the netlist of the patched RTL that the sign-off compares with, and the hand-off views
        of the change's layout in ``build/eco/views``

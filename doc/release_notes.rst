@@ -1,0 +1,79 @@
+Lepus-LAP Release Notes, 1.0
+============================
+
+Release 1.0 holds two databases of one block and their hand-off views: the closed design, and
+the late change to the APT replacement rule laid out as an ECO on it. It is not declared yet:
+the late change's release run failed its record item (below). The README gives the figures of
+both.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What it is
+     - Where
+   * - Closed design
+     - the frozen RTL through the committed flow, run 16 of the run table; signed off with
+       ``signoff/lepus_lap.toml``
+     - ``rtl/``, ``constraints/``, ``flow/``, ``build/flow`` after ``make finish``
+   * - Late change
+     - the new APT replacement rule: a confident entry keeps its tag and address on a miss
+       and loses one confidence (Lepus-LAP Specification, sections Update queues and Update
+       rules), as patches to a copy of the project and an ECO stage on the closed database;
+       signed off with ``signoff/lepus_lap_eco.toml``
+     - ``eco/``, ``flow/eco/``, ``build/eco/flow`` after ``make eco-layout``
+   * - Hand-off views
+     - LEF abstract with the M8 and M9 supply pins, Liberty at SS, TT and FF (each corner in a
+       session of its own), netlist, SPEF, mode SDC and GDS, for each database; LEF and Liberty
+       committed
+     - ``views/`` (closed), ``views/eco/`` (late change); ``make views``, ``make eco-views``
+   * - Notes
+     - Lepus-LAP Integration (sizes, pins, supply, clocks, resets, scan, views, latencies and
+       sign-off status), Lepus-LAP Specification, Interface, Design Review and Testbench, the
+       Lepus-LAP Runs
+     - ``doc/``, ``runs/``
+
+Sign-off
+--------
+
+Both configurations ran ``signoff run ... --release`` with its release bars; their console
+output is in ``runs/release/``. The closed design's ended SIGNOFF PASS with 30 checks passed. The
+late change's passed all 30 checks that judge the design and failed the record item alone:
+runs/signoff.csv has no ``wire_length_um`` row for ``lepus_lap_eco``, because its record runs
+left out the routing check. It ended SIGNOFF FAIL; a record run with the routing check and a
+second release run remain. The late change's configuration holds the same locked limits,
+a ``[frozen]`` table against the closed database (ports, pins, pin order, outline) and its own
+goal on the touched share of cells, which sign-off computes from the frozen check's figures.
+
+What the late change touched
+----------------------------
+
+* 1,293 cells added by the patch: 1,220 in the 48 rule instances (tag selects, the confident
+  term, the nonzero terms of the address selects) and 73 for the APT threshold (24 register
+  copies, three in each channel, on the clk scan chains, their D-net buffer tree and the ~T'0
+  terms); 11 select cells replaced, 55 swapped to the AND-OR of the same width.
+* The routed repair and one round of repair_timing for setup after it size and buffer where the
+  new paths miss. Sign-off's frozen check counts 1,321 cells added, 11 removed, 145 resized and
+  39 moved: 1.28% of the closed database's 115,542 placed cells touched, against the bound of 3%.
+* No macro or pin moved (the frozen check, ``make eco-macros-kept``); the threshold copies are new
+  sinks of existing leaves of the clock tree.
+
+What stays listed
+-----------------
+
+* ``clock_tree`` in ``signoff/pending``: one leaf clock gate's own clock pin reads 89.2 ps of
+  slew at SS against the specification's 65 ps (the project's own clock check; three attempts
+  are recorded). The late change did not touch the clock tree.
+* The project's own clock and utilization check (``make check-layout``) and the clock reports
+  were run on the closed layout only; on the late change's layout they were not run.
+* Mutant 20 survives and is argued equivalent; the lane clock-gate mutants 13 and 30 are
+  caught only by the white-box bench, which does not count at a release.
+* The late change's proof in the project's own check compares a netlist in which the 24
+  threshold copies are folded into the core copy, after a check that each is a true copy:
+  eqcheck gave no answer with the copies standing. Sign-off's own equivalence check passes
+  with them.
+* Estimates: SRAM timing views are typical only, macro power is estimated, drop is static,
+  SS and FF share one set of extraction rules (Lepus-LAP Integration, section Estimated).
