@@ -51,3 +51,4 @@ lepus_lap_eco,power_mw,279.821
 lepus_lap_eco,setup_slack_ns,0.005898
 lepus_lap_eco,synth_cells,91921
 lepus_lap_eco,timed_endpoints,75028
+lepus_lap_eco,wire_length_um,1.70669e+06
