@@ -61,12 +61,14 @@ ci:
 # Four jobs at most, since a whole run at this size needs most of the memory of a 48 GB machine.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS ?= check-route check-layout check-views scan-shift reset-x idle-power
+ECO_SIGNOFF_CHECKS ?= eco-check-layout eco-checks
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done
 	$(MAKE) --no-print-directory eco-signoff || status=1
+	for check in $(ECO_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done
 	exit $$status
 
 clean:

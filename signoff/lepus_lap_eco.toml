@@ -15,8 +15,9 @@ gds = "build/eco/flow/final.gds"
 #               (566 in the change's layout), and the patch replaces 11 select cells by cells of
 #               another function; the 33 macros, which this item would also cover, are held to
 #               their places by make eco-macros-kept (eco/README.rst);
-#   clock_tree  the change adds 24 copies of the APT threshold registers as sinks of existing
-#               leaves of the ungated tree; the tree's buffers and gates are not touched.
+#   clock_tree  the change adds 24 copies of the APT threshold registers and, for each channel's
+#               three, a leaf clock buffer of its own on a net of the ungated tree; the tree's
+#               existing buffers and gates are not touched.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -147,6 +147,32 @@ check-eco-views: eco-views
 update-eco-views: eco-views
 	@mkdir -p views/eco && cp $(ECO_BUILD)/views/lepus_lap.lef $(ECO_BUILD)/views/lepus_lap_*.lib views/eco/
 
+# LAYOUT CHECKS OF THE LATE CHANGE
+# The project's own SLVT share, utilization and clock-tree check (scripts/check_layout.py) on the
+# change's final layout, from clock reports of that layout in both modes at each corner, each in a
+# session of its own as flow/flow.mk makes the closed layout's.
+.PHONY: eco-check-layout
+ECO_FUNC_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(ECO_LAYOUT_DIR)/reports/clocks_$(corner).txt)
+ECO_SHIFT_CLOCK_REPORTS = $(foreach corner,SS TT FF,$(ECO_LAYOUT_DIR)/reports/clocks_$(corner)_shift.txt)
+
+define eco_report_clocks
+@mkdir -p $(ECO_LAYOUT_DIR)/reports $(ECO_LAYOUT_DIR)/logs \
+    && { FLOW_DIR=$(ECO_LAYOUT_DIR) SDC=$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$(2) REPORT=$@ \
+         $(PLACE_AND_ROUTE) flow/report_clocks.tcl > $(ECO_LAYOUT_DIR)/logs/report_$(notdir $(basename $@)).log 2>&1 \
+         || { tail -20 $(ECO_LAYOUT_DIR)/logs/report_$(notdir $(basename $@)).log; exit 1; }; }
+endef
+
+$(ECO_FUNC_CLOCK_REPORTS): $(ECO_LAYOUT_DIR)/reports/clocks_%.txt: $(call eco_stamps,flow/report_clocks.tcl $(FLOW_COMMON)) $(ECO_LAYOUT_DIR)/final.odb
+	$(call eco_report_clocks,$(FLOW_SDC),$*)
+
+$(ECO_SHIFT_CLOCK_REPORTS): $(ECO_LAYOUT_DIR)/reports/clocks_%_shift.txt: $(call eco_stamps,flow/report_clocks.tcl $(FLOW_COMMON) $(SHIFT_SDC)) $(ECO_LAYOUT_DIR)/final.odb
+	$(call eco_report_clocks,$(SHIFT_SDC),$*)
+
+eco-check-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_FUNC_CLOCK_REPORTS) $(ECO_SHIFT_CLOCK_REPORTS)
+	@mkdir -p $(ECO_BUILD)/checks && set -o pipefail \
+	    && python3 scripts/check_layout.py $(ECO_LAYOUT_DIR) --settings $(LAYOUT_SETTINGS) --report $(ECO_BUILD)/checks/layout.txt \
+	    | sed -n '/^VERDICTS$$/,$$p'
+
 # SIGN-OFF OF THE LATE CHANGE
 eco-signoff: eco-src eco-synth eco-layout eco-views eco-macros-kept
 	signoff run $(ECO_CONFIG) -j $(ECO_JOBS)
