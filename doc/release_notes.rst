@@ -73,7 +73,7 @@ What stays listed
   caught only by the white-box bench, which does not count at a release.
 * The late change's proof in the project's own check compares a netlist in which the 24
   threshold copies are folded into the core copy, after a check that each is a true copy:
-  eqcheck gave no answer with the copies standing. Sign-off's own equivalence check passes
+  the equivalence tool gave no answer with the copies standing. Sign-off's own equivalence check passes
   with them.
 * Estimates: SRAM timing views are typical only, macro power is estimated, drop is static,
   SS and FF share one set of extraction rules (Lepus-LAP Integration, section Estimated).
