@@ -57,7 +57,8 @@ ci:
 	python3 scripts/run_steps.py $(CI_STEPS)
 
 # SIGN-OFF
-# The closed database, its own checks, and then the late change's database (eco/README.rst).
+# The closed database, its own checks, and then the late change's database (Late change: APT
+# replacement rule, in eco/).
 # Four jobs at most, since a whole run at this size needs most of the memory of a 48 GB machine.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECKS ?= check-route check-layout check-views scan-shift reset-x idle-power

@@ -7,7 +7,8 @@ and mode changes, and budgets. A second reading of the plan added cases 15
 to 17, and our own reading during the specification added case 18. The
 late change to the APT replacement rule got the same review before its
 patch, against the requirements and the specification, which added cases
-19 to 24. Each
+19 to 24. The project's clock check on the late change's layout added case
+25. Each
 row gives the failing case, its severity, the change to the plan and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=...``) in the top-level testbench.
@@ -223,3 +224,16 @@ test or run that covers it. Bench runs are named by their plusargs
        the write or the next merge, with the threshold of that edge.
      - ``test=apt_keep``: the threshold falls from 2 to 1 while an entry
        holds its second input.
+   * - 25
+     - The late change's threshold register copies were clocked from the
+       nearest leaf net of the ungated tree, 26 to 82 um away: the new wire
+       took clock pins to 72.7 ps of slew at SS and the copies from -60 to
+       +52 ps about the registers' mean, against the specification's 65 ps
+       and +-41.65 ps (Lepus-LAP Runs, ECO attempts 2 to 6, attempt 6).
+     - serious
+     - Each channel's copies get a clock buffer of their own beside a net
+       of the ungated tree chosen by its extracted arrival, among nets whose
+       registers below can take the load, and a second beside the copies
+       past 60 um.
+     - ``make eco-check-layout`` on ECO attempt 6: registers -19.9 / +40.7
+       ps about the mean and 46.3 ps of slew at SS; it failed on attempt 5.

@@ -133,8 +133,12 @@ the clock tree's cells stay; nothing is placed again globally.
        becomes ``confident ? entry tag : tag`` in front of the pins that take the rule's tag
        result. The confident term folds the valid bit into the threshold compare (three gate
        levels). Each channel gets its own copy of the three threshold registers, loaded from the
-       core copy's D nets and clocked from the nearest leaf of the ungated tree, since the core
-       copy lies up to 250 um from the banks and its path would stand in front of the select.
+       core copy's D nets and clocked from the ungated tree, since the core copy lies up to 250 um
+       from the banks and its path would stand in front of the select. Each channel's copies get
+       a clock buffer of their own beside the pin of a tree net that brings them nearest the
+       registers' mean arrival (by extracted arrival on the closed layout, among nets whose
+       registers below lie early enough in the window), and a second buffer beside the copies
+       where they lie more than 60 um away.
        The copies join the clk chain of the nearest chain flop, and the stage writes the chain
        list again (``build/eco/flow/scan_chains.txt``). New cells go into fill beside what they connect to; detailed placement moves only them;
        the changed nets are routed again incrementally.
@@ -176,6 +180,10 @@ Checks of the layout of the change:
    * - ``make eco-checks``
      - the project's own scan shift, unknown-after-reset and idle-power checks on the change's
        final netlist, with its chain list and the patched bench
+   * - ``make eco-check-layout``
+     - the project's own SLVT share, utilization and clock-tree check (insertion, window about
+       the mean, slew) on the change's final layout, from clock reports of that layout in both
+       modes at SS, TT and FF; its bad-input cases are those of ``make layout-cases``
    * - ``make eco-synth``, ``make eco-views``
      - the netlist of the patched RTL that the sign-off compares with, and the hand-off views
        of the change's layout in ``build/eco/views``

@@ -236,6 +236,17 @@ utilization and hold buffers stay those of the database under them.
      - +1,293 cells
      - 
      - 
+   * - ECO 6
+     - 690eee6
+     - late change on run 16, GDS, release run; the copies' own clock buffers
+     - +0.7 extracted
+     - 0
+     - +5.4 extracted
+     - 
+     - 0
+     - +1,306 cells
+     - 
+     - 
 
 
 Records
@@ -257,7 +268,8 @@ Records
 * ``runs/run16_closure.rst``: the closed layout and its whole sign-off run.
 * ``runs/eco1_patch_layout.rst``: the first layout attempt of the late
   change on the routed database.
-* ``runs/eco2_behind_compares.rst``: ECO attempts 2 to 5, the late change
-  behind the rules' compares, the threshold copies and the closed ECO.
+* ``runs/eco2_behind_compares.rst``: ECO attempts 2 to 6, the late change
+  behind the rules' compares, the threshold copies, their clock buffers and
+  the closed ECO.
 * ``runs/release/``: the console output of the release runs of both
   configurations.

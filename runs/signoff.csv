@@ -37,18 +37,18 @@ lepus_lap_eco,bench_probes_per_100_cycles,200
 lepus_lap_eco,bench_train_drops_per_100_trainings,0
 lepus_lap_eco,bench_workload_from_ns,581
 lepus_lap_eco,bench_workload_to_ns,1590
-lepus_lap_eco,cell_area_um2,16915.7
+lepus_lap_eco,cell_area_um2,16917.1
 lepus_lap_eco,core_area_um2,52047.6
 lepus_lap_eco,die_area_um2,54092
 lepus_lap_eco,die_aspect,1.58596
-lepus_lap_eco,eco_changed_cells_pct,1.27832
+lepus_lap_eco,eco_changed_cells_pct,1.23065
 lepus_lap_eco,excepted_endpoints,4178
 lepus_lap_eco,exceptions,10
-lepus_lap_eco,hold_slack_ns,0.003361
+lepus_lap_eco,hold_slack_ns,0.00358
 lepus_lap_eco,max_delays_ns,12.499
 lepus_lap_eco,period_ns,0.833
-lepus_lap_eco,power_mw,279.821
-lepus_lap_eco,setup_slack_ns,0.005898
+lepus_lap_eco,power_mw,279.919
+lepus_lap_eco,setup_slack_ns,0.006308
 lepus_lap_eco,synth_cells,91921
 lepus_lap_eco,timed_endpoints,75028
-lepus_lap_eco,wire_length_um,1.70669e+06
+lepus_lap_eco,wire_length_um,1.70787e+06

@@ -12,12 +12,13 @@ gds = "build/eco/flow/final.gds"
 # The late change lands on the closed layout: ports, pins, their order and the outline are kept,
 # and under 3% of the instances are added, removed or resized. Not kept, with their reasons:
 #   placement   the routed repair of the change moves standard cells beside the ones it sizes
-#               (566 in the change's layout), and the patch replaces 11 select cells by cells of
+#               (12 in the layout of ECO attempt 6), and the patch replaces 11 select cells by cells of
 #               another function; the 33 macros, which this item would also cover, are held to
-#               their places by make eco-macros-kept (eco/README.rst);
+#               their places by make eco-macros-kept (Late change: APT replacement rule);
 #   clock_tree  the change adds 24 copies of the APT threshold registers and, for each channel's
-#               three, a leaf clock buffer of its own on a net of the ungated tree; the tree's
-#               existing buffers and gates are not touched.
+#               three, a clock buffer of its own on a net of the ungated tree (with a second
+#               beside the copies where they lie more than 60 um away); the tree's existing
+#               buffers and gates are not touched.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -102,7 +102,7 @@ $(ECO_LAYOUT_DIR)/reports/timing_%.txt: $(call eco_stamps,flow/eco/report_timing
 # The threshold copies are folded into the core copy first (flow/eco/fold_copies.py), after a
 # check that each loads the core copy's D net on the ungated clock, with its scan enable from
 # scan_en: no reset sets them, and a proof from every power-up state finds no relation between
-# the registers while they stand (tools/README.rst). The second target checks that the fold
+# the registers while they stand (the Tools notes in tools/). The second target checks that the fold
 # refuses copies taken for the wrong bit.
 .PHONY: eco-layout eco-equivalence eco-fold-swapped-fails
 $(ECO_LAYOUT_DIR)/folded.v: $(call eco_stamps,flow/eco/fold_copies.py flow/eco/rule_nets.py) $(ECO_LAYOUT_DIR)/final.v
