@@ -93,6 +93,10 @@ $(ECO_LAYOUT_DIR)/final.gds: $(call eco_stamps,flow/merge_gds.py) $(ECO_LAYOUT_D
 $(ECO_LAYOUT_DIR)/reports/timing_%.txt: $(call eco_stamps,flow/eco/report_timing.tcl $(FLOW_COMMON)) $(ECO_LAYOUT_DIR)/%.odb
 	@$(call eco_stage,report_timing,ECO_REPORT_STAGE=$* REPORT=$@) && head -4 $@
 
+# The patch stage extracts the closed layout into closed.spef as this report does, so under make -j
+# the report waits for the patch stage.
+$(ECO_LAYOUT_DIR)/reports/timing_closed.txt: | $(ECO_LAYOUT_DIR)/1_patch.odb
+
 # EQUIVALENCE
 # The project's proof of the final netlist against the patched RTL. Its reference and hints come
 # from a synthesis of the patched RTL in the ECO's folder, whose netlist layout does not use; the
