@@ -72,8 +72,12 @@ $(VIEWS_SDC): $(VIEWS_DIR)/lepus_lap_%.sdc: $(call views_stamps,flow/views/const
 
 # TARGETS
 # update-views copies the views that are committed, once a new layout has been accepted.
-.PHONY: views check-views update-views
-views: $(VIEWS_FILES)
+.PHONY: views layout-views check-views update-views
+# layout-views makes the views of the layout that VIEWS_SOURCE names; views makes the closed
+# layout's, and flow/eco/eco_flow.mk adds the late change's to it.
+layout-views: $(VIEWS_FILES)
+
+views: layout-views
 
 check-views: $(VIEWS_COMMITTED)
 	python3 flow/views/check_views.py $(VIEWS_DIR) --corners $(VIEWS_CORNERS) --supply-layers $(VIEWS_SUPPLY_LAYERS)

@@ -143,7 +143,9 @@ eco-synth:
 .PHONY: update-eco-views check-eco-views
 ECO_VIEWS = VIEWS_SOURCE=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_CONSTRAINTS=$(ECO_LAYOUT_SRC)/constraints
 eco-views: $(ECO_LAYOUT_DIR)/final.gds
-	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
+	@$(MAKE) --no-print-directory layout-views $(ECO_VIEWS)
+
+views: eco-views
 
 check-eco-views: eco-views
 	@$(MAKE) --no-print-directory check-views $(ECO_VIEWS)
