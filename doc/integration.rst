@@ -125,7 +125,28 @@ layout, which has the placement and clock tree of run 8.
 
 Run 16 meets the insertion and window targets. One leaf clock gate
 (``clockgate$_2130``) is over the slew target at every corner, and this
-item stays open. Before the tree was redone, the whole sign-off run of run
+item stays open.
+
+The late change keeps the tree and adds, for each channel's three threshold register copies,
+a clock buffer beside a net of the ungated tree and, where the copies lie more than 60 um away,
+a second buffer beside them. The same check on its layout (``make eco-check-layout``, ECO
+attempt 6 in the Lepus-LAP Runs) reads:
+
+.. table:: Clock pins inside the block, late change (ECO attempt 6), func mode (ps)
+
+   ==================================================  ===========  ===========  ===========
+   Figure                                              SS           TT           FF
+   ==================================================  ===========  ===========  ===========
+   insertion, mean arrival at the ``clk`` registers    417.8        312.9        253.3
+   ``clk`` registers, first and last about the mean    -19.9/+40.7  -13.8/+35.3  -11.3/+33.7
+   ``axi_clk`` registers, mean arrival                 431.4        316.0        248.4
+   macro clock pins, first and last about that mean    -18.2/+16.7  -12.8/+12.1  -10.1/+12.5
+   worst clock-pin slew at registers and macros        46.3         40.6         38.2
+   worst clock-pin slew at the leaf clock gates        89.2         81.3         78.9
+   ==================================================  ===========  ===========  ===========
+
+It meets the insertion, window and register slew targets as run 16 does, with the same leaf
+clock gate over the slew target. Before the tree was redone, the whole sign-off run of run
 5 read a mean ``clk`` arrival of 451.7 ps at SS and a clock latency of
 460.0 ps (the ``axi_clk`` registers at SS).
 
@@ -188,7 +209,7 @@ The late change's layout adds 24 flip-flops, three copies of the APT threshold r
 each channel, to the chains after the chain flop nearest each channel. Its chain list is
 ``build/eco/flow/scan_chains.txt``.
 
-.. table:: Chains of the late change's layout (ECO attempt 4)
+.. table:: Chains of the late change's layout (ECO attempts 4 to 6, which share the chain list)
 
    ====================  ===========  ==========
    Chain                 Clock        Flip-flops
@@ -212,8 +233,9 @@ proofs do.
 Timing views
 ------------
 
-The hand-off views are written by ``make views`` from one routed layout,
-each in a layout session of its own:
+The hand-off views are written by ``make views`` for both routed layouts,
+the closed design's and the late change's, each view in a layout session of
+its own:
 
 * a LEF abstract with the size, the signal pins on the edge, VDD and VSS on
   M8 and M9, and every layer that the block uses blocked over the whole die
@@ -235,9 +257,9 @@ hide hold misses at the parent.
 
 The views in ``views/`` come from the closed database of the flow, the run 16 layout. The late
 change's stage builds its ECO database from that one (``build/eco/flow``), and its views are
-written by the same target pointed at it (``make eco-views``: ``VIEWS_SOURCE`` and
+written by the same rules pointed at it (``make eco-views``, a part of ``make views``: ``VIEWS_SOURCE`` and
 ``VIEWS_DIR`` set, with the patched constraints) into ``build/eco/views``; its LEF and Liberty
-are committed in ``views/eco/``, from ECO attempt 4. The late change's LEF equals the closed
+are committed in ``views/eco/``, from ECO attempt 6. The late change's LEF equals the closed
 one; its Liberty differs in the timing of the paths that it changed. Each configuration's
 sign-off compares its committed LEF and Liberty with those just built, and holds the Liberty
 figures to 1%.
@@ -302,13 +324,14 @@ reads +0.8 ps of setup at SS and +5.2 ps of hold at FF, with extracted
 parasitics. Its release run (``signoff run signoff/lepus_lap.toml --release``) ended SIGNOFF
 PASS with 30 checks passed (runs/release/lepus_lap.log).
 
-The late change's layout, ECO attempt 5 in the Lepus-LAP Runs, is signed off with
-``signoff/lepus_lap_eco.toml``: its release run passed all 30 checks that judge the design and failed the
-record item alone, since runs/signoff.csv has no wire-length row for it, so it ended SIGNOFF FAIL
-(runs/release/lepus_lap_eco.log). Sign-off reads setup +5.9 ps and hold +3.4 ps in
-both modes at SS, TT and FF, and the change touched 1.28% of the closed database's placed cells.
-The project's own scan shift, reset and idle-power checks pass on it (``make eco-checks``), and
-its macros stand where they stood (``make eco-macros-kept``).
+The late change's layout, ECO attempt 6 in the Lepus-LAP Runs, is signed off with
+``signoff/lepus_lap_eco.toml``: its release run ended SIGNOFF PASS, 31 checks passed
+(runs/release/lepus_lap_eco.log). Sign-off reads setup +6.3 ps and hold +3.6 ps in both modes at
+SS, TT and FF, and the change touched 1.23% of the closed database's placed cells. The
+project's own scan shift, reset and idle-power checks pass on it (``make eco-checks``), its
+macros stand where they stood (``make eco-macros-kept``), and its clock tree meets the
+insertion, window and register slew targets, with the one leaf clock gate of run 16 over the
+slew target (``make eco-check-layout``).
 
 The earlier whole sign-off run of run 5 ended SIGNOFF OPEN. It passed setup
 and hold in both modes at SS, TT and FF (worst setup +4.2 ps at SS, worst
@@ -337,8 +360,6 @@ Estimated
 Not checked
 ~~~~~~~~~~~
 
-* On the late change's layout, the project's own clock and utilization check
-  (``make check-layout``) and the clock reports were not run; sign-off's clocks check ran.
 * Parent-level timing with these views was not run. Sign-off does not
   judge a block's Liberty against its layout, or whether the parent's
   budgets match the block's.

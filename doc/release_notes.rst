@@ -2,9 +2,10 @@ Lepus-LAP Release Notes, 1.0
 ============================
 
 Release 1.0 holds two databases of one block and their hand-off views: the closed design, and
-the late change to the APT replacement rule laid out as an ECO on it. It is not declared yet:
-the late change's release run failed its record item (below). The README gives the figures of
-both.
+the late change to the APT replacement rule laid out as an ECO on it. Both end SIGNOFF PASS in
+their release runs. The closed design's figures come from the flow of commit 2fa889c (run 16 in
+the Lepus-LAP Runs), the late change's from the ECO scripts of commit 690eee6 (ECO attempt 6).
+The README gives the figures of both.
 
 Contents
 --------
@@ -40,40 +41,47 @@ Sign-off
 --------
 
 Both configurations ran ``signoff run ... --release`` with its release bars; their console
-output is in ``runs/release/``. The closed design's ended SIGNOFF PASS with 30 checks passed. The
-late change's passed all 30 checks that judge the design and failed the record item alone:
-runs/signoff.csv has no ``wire_length_um`` row for ``lepus_lap_eco``, because its record runs
-left out the routing check. It ended SIGNOFF FAIL; a record run with the routing check and a
-second release run remain. The late change's configuration holds the same locked limits,
-a ``[frozen]`` table against the closed database (ports, pins, pin order, outline) and its own
-goal on the touched share of cells, which sign-off computes from the frozen check's figures.
+output is in ``runs/release/``. The closed design's ended SIGNOFF PASS with 30 checks passed.
+The late change's ended SIGNOFF PASS, 31 checks passed. The late change's configuration holds the same locked
+limits, a ``[frozen]`` table against the closed database (ports, pins, pin order, outline) and
+its own goal on the touched share of cells, which sign-off computes from the frozen check's
+figures. A first release run on the same layout had failed its record item alone, since the
+touched share (1.23%) lay more than 2% below the figure recorded from ECO attempt 5 (1.28%); the
+late change's rows of runs/signoff.csv were renewed from attempt 6 by a record run before the
+release run.
 
 What the late change touched
 ----------------------------
 
-* 1,293 cells added by the patch: 1,220 in the 48 rule instances (tag selects, the confident
-  term, the nonzero terms of the address selects) and 73 for the APT threshold (24 register
-  copies, three in each channel, on the clk scan chains, their D-net buffer tree and the ~T'0
-  terms); 11 select cells replaced, 55 swapped to the AND-OR of the same width.
-* The routed repair and one round of repair_timing for setup after it size and buffer where the
-  new paths miss. Sign-off's frozen check counts 1,321 cells added, 11 removed, 145 resized and
-  39 moved: 1.28% of the closed database's 115,542 placed cells touched, against the bound of 3%.
-* No macro or pin moved (the frozen check, ``make eco-macros-kept``); the threshold copies are new
-  sinks of existing leaves of the clock tree.
+* 1,306 cells added by the patch: 1,220 in the 48 rule instances (tag selects, the confident
+  term, the nonzero terms of the address selects) and 86 for the APT threshold (24 register
+  copies, three in each channel, on the clk scan chains; their D-net buffer tree; the ~T'0
+  terms; and 13 clock buffers, one beside a net of the ungated tree for each channel's copies
+  and a second beside the copies where they lie more than 60 um away); 11 select cells
+  replaced, 55 swapped to the AND-OR of the same width.
+* The routed repair sizes and buffers where the new paths miss. Sign-off's frozen check counts
+  1,328 cells added, 11 removed, 83 resized and 12 moved: 1.23% of the closed database's 115,542
+  placed cells touched, against the bound of 3%.
+* No macro or pin moved (the frozen check, ``make eco-macros-kept``). The clock tree's existing
+  buffers and gates are kept; the project's own clock check reads the same window and register
+  slew on both layouts (``make check-layout``, ``make eco-check-layout``).
 
 What stays listed
 -----------------
 
 * ``clock_tree`` in ``signoff/pending``: one leaf clock gate's own clock pin reads 89.2 ps of
   slew at SS against the specification's 65 ps (the project's own clock check; three attempts
-  are recorded). The late change did not touch the clock tree.
-* The project's own clock and utilization check (``make check-layout``) and the clock reports
-  were run on the closed layout only; on the late change's layout they were not run.
+  are recorded), on both layouts.
 * Mutant 20 survives and is argued equivalent; the lane clock-gate mutants 13 and 30 are
   caught only by the white-box bench, which does not count at a release.
 * The late change's proof in the project's own check compares a netlist in which the 24
   threshold copies are folded into the core copy, after a check that each is a true copy:
   the equivalence tool gave no answer with the copies standing. Sign-off's own equivalence check passes
   with them.
+* The threshold copies' clock taps are chosen by a fixed delay model from the closed layout's
+  extracted arrivals; it placed the copies within the window on this layout, and was not tried
+  on another.
+* Global routing counts about 9,400 tracks over the router's 25% reserve on the closed layout,
+  with no gcell edge short of free tracks; detailed routing is clean.
 * Estimates: SRAM timing views are typical only, macro power is estimated, drop is static,
   SS and FF share one set of extraction rules (Lepus-LAP Integration, section Estimated).

@@ -105,13 +105,13 @@ The round of repair_timing after the routed repair mends setup only (commit 9cb8
 
 The sign-off figures come from ``signoff run signoff/lepus_lap_eco.toml --record --only
 bench,size,placement,goals,frozen,slack,power`` on attempt 5 and its release run
-(``runs/release/lepus_lap_eco.log``). The rows ``exceptions``, ``excepted_endpoints``,
+(``runs/release/lepus_lap_eco_attempt5.log``). The rows ``exceptions``, ``excepted_endpoints``,
 ``max_delays_ns`` and ``timed_endpoints`` of runs/signoff.csv come from attempt 4's record run
 (``--only`` with exceptions and constrained), whose netlist has the same endpoints and
 constraints. On 8 threads the patch, placement and route take 2 to 5 minutes and the repair 2 to
 12 minutes, as the machine is loaded.
 
-The release run on attempt 5 (``runs/release/lepus_lap_eco.log``) passed 30 checks, among them
+The release run on attempt 5 (``runs/release/lepus_lap_eco_attempt5.log``) passed 30 checks, among them
 slack, clocks (clock slew 56.8 ps at TT, port skew 41.5 ps), routing (0 router violations, wire
 length 1.707 m), DRC, LVS, IR drop, equivalence, the gate-level bench and mutants (27 of 30, 20
 of 20 in control logic), and failed its record item alone: runs/signoff.csv has no
@@ -205,9 +205,24 @@ the committed scripts gave the same DEF, netlist and patch database byte for byt
      - pass, pass, 7.8%
      - pass (16 chains of 75 to 1,073 flops), pass, 8.0% (5.28 of 65.97 mW at TT)
 
-The first release run on attempt 6 (``signoff run signoff/lepus_lap_eco.toml --release``)
-passed 30 checks and failed its record item alone: the touched share read 1.2306% against the
+The first release run on attempt 6 (``signoff run signoff/lepus_lap_eco.toml --release``,
+``runs/release/lepus_lap_eco_attempt6_first.log``) passed 30 checks and failed its record item alone: the touched share read 1.2306% against the
 1.2783% that attempt 5 had recorded (2% of it is 0.0256). The figures were then renewed from
 attempt 6 by ``signoff run signoff/lepus_lap_eco.toml --record --only
 bench,size,placement,frozen,goals,slack,power,exceptions,constrained,routing``, which renews
 every row of runs/signoff.csv for ``lepus_lap_eco``.
+
+The second release run on attempt 6, with those rows (``runs/release/lepus_lap_eco.log``), ended
+SIGNOFF PASS with 31 checks passed, the record item among them (29 of 29 figures within 2%).
+Excerpts of its report:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed            (ports, pins, pin order, outline: 0 changes;
+                                                       1,328 added, 11 removed, 83 resized, 12 moved)
+   PASS  slack        36 of 36 items passed          (setup +6.3 ps, hold +3.6 ps)
+   PASS  ir           2 of 2 items passed            (2.18% VDD, 2.07% VSS)
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        11 of 11 items passed          (eco_changed_cells_pct 1.2306, at most 3)
+   PASS  record       29 of 29 items passed
+   SIGNOFF PASS lepus_lap_eco: 31 passed; not applicable: antenna, levels, faults
