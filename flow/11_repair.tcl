@@ -10,6 +10,100 @@ read_extracted 10_route
 puts [format "setup at SS before repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max -corner SS] [sta::total_negative_slack -max -corner SS]]
 puts [format "hold at FF before repair, extracted: WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -min -corner FF] [sta::total_negative_slack -min -corner FF]]
 
+# LEAF GATES ON LONG CLOCK WIRES
+# The builder can cluster a lone leaf gate with gates far off. In run 16 clockgate$_2130, among its
+# registers in the south row, hung 82 um from its leaf buffer, and the wire routed round the
+# macros gave its clock pin 89 ps of slew at SS. A leaf gate over leaf_gate_slew moves to the net
+# of its own gated tree, driven within leaf_gate_tap_distance, whose extracted arrival is nearest
+# its own, so that its registers keep their place in the window. Only the two nets are routed again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc gated_tree {net} {
+    while {1} {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc distance {first second} {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    expr {(abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])) / double($::dbu)}
+}
+
+proc pin_of {inst pin} {
+    get_pins "[string map {\\ {}} [$inst getName]]/$pin"
+}
+
+set moves {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {(^|\.)u_\w*gate\.u_icg$} [string map {\\ {}} [$inst getName]]]} continue
+    set clock_pin [pin_of $inst CLK]
+    set slew [expr {max([get_property $clock_pin slew_max_rise], [get_property $clock_pin slew_max_fall])}]
+    if {$slew <= $leaf_gate_slew} continue
+
+    set net [[$inst findITerm CLK] getNet]
+    set tree [gated_tree $net]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set best ""
+    foreach candidate [$block getNets] {
+        if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net || [$candidate isDoNotTouch]} continue
+        set driver [clock_driver $candidate]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[distance $inst [$driver getInst]] > $leaf_gate_tap_distance || [gated_tree $candidate] ne $tree} continue
+        set gap [expr {abs([get_property [pin_of [$driver getInst] Y] arrival_max_rise] - $arrival)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $candidate
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        puts [format "leaf gate %s: %.1f ps of slew, no net of its tree within %.0f um" [$inst getName] $slew $leaf_gate_tap_distance]
+        continue
+    }
+    lappend moves [list $inst $net $best]
+    puts [format "leaf gate %s: %.1f ps of slew, arrival %.1f ps, moved to %s, %.1f ps from its arrival" \
+        [$inst getName] $slew $arrival [$best getName] $best_gap]
+}
+
+# Upsized leaf gates are dont_touch from the tree stage on.
+if {[llength $moves]} {
+    global_route -start_incremental
+    foreach move $moves {
+        lassign $move inst from to
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $to
+        $inst setDoNotTouch $held
+        foreach net [list $from $to] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    file mkdir $flow_dir/reports
+    file delete $flow_dir/reports/leaf_gate_route_drc.rpt
+    detailed_route -output_drc $flow_dir/reports/leaf_gate_route_drc.rpt -verbose 1
+    read_extracted 10_route_leaf_gates
+}
+puts "leaf gates moved to a nearer net: [llength $moves]"
+
 # REPAIR
 # A make include can name a repair of the layout tool's own. Without one, a single round of
 # repair runs on the extracted parasitics, and the nets whose pins changed or moved are routed

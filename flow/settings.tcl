@@ -51,6 +51,8 @@ set clock_insertion_limit_FF 280     ;# ps
 set clock_slew_limit_SS 65           ;# ps at register, macro and clock gate clock pins
 set clock_slew_limit_TT 55           ;# ps
 set clock_slew_limit_FF 50           ;# ps
+set leaf_gate_slew 55                ;# ps at SS, routed; a leaf gate over it moves to a nearer net
+set leaf_gate_tap_distance 10        ;# um from the leaf gate to that net's driver
 set hold_margin 15                   ;# ps
 
 # ROUTING
