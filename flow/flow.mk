@@ -111,8 +111,17 @@ $(FLOW_DIR)/final.gds: $(call stamps,flow/merge_gds.py $(FLOW_DIR)/final.def)
 	    -r flow/merge_gds.py > $(FLOW_DIR)/logs/merge_gds.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
 
-$(FLOW_DIR)/final.png: $(call stamps,flow/image.tcl $(FLOW_DIR)/final.def)
-	@IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$@ IMAGE_WIRES=1 $(IMAGE_RUN) flow/image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1 \
+# The routed picture is drawn in 2 x 2 tiles of 7200 pixels (flow/image_routed.tcl says why); here
+# each row of tiles is joined and scaled to 1600 pixels wide, and the rows are stacked. The tiles
+# are uncompressed, for speed, and removed after.
+ROUTED_IMAGE_TILES = 00 01
+$(FLOW_DIR)/final.png: $(call stamps,flow/image_routed.tcl $(FLOW_DIR)/final.def)
+	@rm -rf $(FLOW_DIR)/final_tiles && mkdir -p $(FLOW_DIR)/final_tiles $(FLOW_DIR)/logs \
+	    && IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_FILE=$(FLOW_DIR)/final_tiles/tile IMAGE_TILES=$(words $(ROUTED_IMAGE_TILES)) \
+	       $(IMAGE_RUN) flow/image_routed.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1 \
+	    && convert $(foreach row,$(ROUTED_IMAGE_TILES),\( $(foreach col,$(ROUTED_IMAGE_TILES),$(FLOW_DIR)/final_tiles/tile_$(row)_$(col).bmp) \
+	       +append -resize 1600x \)) -append +repage $@ >> $(FLOW_DIR)/logs/final_image.log 2>&1 \
+	    && rm -rf $(FLOW_DIR)/final_tiles \
 	    || { tail -20 $(FLOW_DIR)/logs/final_image.log; exit 1; }
 
 # REPORTS
