@@ -7,7 +7,8 @@ setup and at FF for hold, from the flow's own timing report at that stage
 taps, fill and decaps; from run 5 on, utilization is that of the final
 layout, taps and macros included. Runs 6 to 15 were built from working
 trees between commits 7b1ccfa and 7440ecf, each differing from the one
-before as its record says; run 16 is the committed flow. Hold buffers count
+before as its record says; run 16 is the flow of release 1.0 and run 17
+that of release 1.1. Hold buffers count
 those of the tree, route and repair stages. Records of the runs that decided
 something follow the table. ECO rows are layouts of the late change on a
 routed database; their cells are those that the patch added, and the
@@ -181,6 +182,17 @@ utilization and hold buffers stay those of the database under them.
      - 114,232
      - 69.1%
      - 8,478
+   * - 17
+     - e1b876f
+     - GDS, whole sign-off run
+     - +0.8 extracted
+     - 0
+     - +5.2 extracted
+     - 9,432 over the reserve, none short
+     - 0
+     - 114,220
+     - 69.1%
+     - 8,478
    * - ECO 1
      - 51da62b
      - late change on run 5, routed
@@ -266,6 +278,8 @@ Records
 * ``runs/run6_power_grid_and_clock_tree.rst``: runs 6 to 16, the power grid
   redesign, the clock tree attempts and the last fixes of the repair stage.
 * ``runs/run16_closure.rst``: the closed layout and its whole sign-off run.
+* ``runs/run17_leaf_gate.rst``: the leaf clock gate on a long clock wire,
+  attempts 5 to 9, and run 17, which passes the project's clock check.
 * ``runs/eco1_patch_layout.rst``: the first layout attempt of the late
   change on the routed database.
 * ``runs/eco2_behind_compares.rst``: ECO attempts 2 to 6, the late change
