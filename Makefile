@@ -47,10 +47,10 @@ check-route: $(BUILD)/flow/final.def
 
 # CONTINUOUS INTEGRATION
 # The late change's layout follows: its patch, repair and route on the closed database, the
-# checks of its rule nets and macros (each with the run that must fail), and its proof.
+# checks of its rule nets and frozen table (each with the run that must fail), and its proof.
 CI_STEPS ?= function place early check-floorplan finish check-route equivalence \
     eco-src eco-layout eco-rule-nets eco-rule-nets-unpatched eco-fold-swapped-fails \
-    eco-macros-kept eco-macros-moved-fails eco-equivalence
+    check-eco-frozen-table eco-frozen-moved-fails eco-equivalence
 
 ci: export EQUIVALENCE_STAGE = final
 ci:
@@ -60,13 +60,15 @@ ci:
 # The closed database, its own checks, and then the late change's database (Late change: APT
 # replacement rule, in eco/).
 # Four jobs at most, since a whole run at this size needs most of the memory of a 48 GB machine.
+# A release passes SIGNOFF_FLAGS=--release, which both sign-off runs take.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS ?= check-route check-layout check-views scan-shift reset-x idle-power
 ECO_SIGNOFF_CHECKS ?= eco-check-layout eco-checks
 
 signoff: $(SIGNOFF_INPUTS)
 	@status=0
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done
 	$(MAKE) --no-print-directory eco-signoff || status=1
 	for check in $(ECO_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done

@@ -173,10 +173,17 @@ Checks of the layout of the change:
        from the core copy, and the proof compares that netlist
    * - ``make eco-fold-swapped-fails``
      - the fold with each copy taken for another bit, which passes only if the fold refuses it
-   * - ``make eco-macros-kept``, ``make eco-macros-moved-fails``
-     - the 33 macros stand where they stood (place, orientation, status), since sign-off's
-       frozen check has no item for macros alone; and the check of a layout with one macro
-       moved by a unit, which passes only if the check fails
+   * - ``make eco-frozen-table``, ``make check-eco-frozen-table``
+     - the exceptions of sign-off's frozen check (``signoff/lepus_lap_eco.frozen.toml``), from
+       what the stages record in ``changes_1_patch.txt`` and ``changes_2_repair.txt``: the cells
+       that the patch replaces, the copies and clock buffers that it adds on the clock tree, and
+       the cells that the routed repair moves or removes. The first target writes the file, the
+       second fails where the committed one differs. Every other cell, the 33 macros among them,
+       and the clock tree must then stand as in the closed layout.
+   * - ``make eco-frozen-moved-fails``
+     - sign-off's frozen check on a copy of the final DEF with one more standard cell and one
+       macro moved by a unit (``tests/cases/frozen_moved``), which passes only if the check
+       fails and names both
    * - ``make eco-checks``
      - the project's own scan shift, unknown-after-reset and idle-power checks on the change's
        final netlist, with its chain list and the patched bench

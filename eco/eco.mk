@@ -2,7 +2,8 @@
 # The frozen RTL and scripts stay as they are, so that the closed database still rebuilds. The
 # change is a set of patches, applied to a copy of the project in $(ECO_SRC). Its sign-off runs
 # from this root, where the locked files are compared, with a design description whose paths
-# lead into the copy.
+# lead into the copy. No patch touches the constraints, so the description names those of the
+# root, which the layout stages and the sign-off modes read too.
 
 ECO_BUILD ?= $(BUILD)/eco
 ECO_SRC = $(ECO_BUILD)/src
@@ -21,7 +22,9 @@ eco-src:
 	             -d $(ECO_SRC) -i $(CURDIR)/$$patch \
 	           || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	       done \
-	    && sed -E 's#"((rtl|tb|doc|constraints)/)#"$(ECO_SRC)/\1#g' $(ECO_SRC)/design.json > $(ECO_BUILD)/design.json \
+	    && { diff -rq constraints $(ECO_SRC)/constraints \
+	         || { echo "FAIL a patch changes constraints/, which the layout and sign-off read from the root"; exit 1; }; } \
+	    && sed -E 's#"((rtl|tb|doc)/)#"$(ECO_SRC)/\1#g' $(ECO_SRC)/design.json > $(ECO_BUILD)/design.json \
 	    && echo "patched copy in $(ECO_SRC)"
 
 # BENCH, COVERAGE AND MUTANTS OF THE COPY

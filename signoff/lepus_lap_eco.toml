@@ -1,27 +1,27 @@
-include = ["signoff/lepus_lap.limits.toml", "signoff/lepus_lap.bumps.toml"]
+include = ["signoff/lepus_lap.limits.toml", "signoff/lepus_lap.bumps.toml", "signoff/lepus_lap_eco.frozen.toml"]
 name = "lepus_lap_eco"
 design = "build/eco/design.json"
 patience = 3
 
+# The layout's DEF, which make eco-frozen-moved-fails replaces by a copy with -D eco_def=PATH.
+[vars]
+eco_def = "build/eco/flow/final.def"
+
 [files]
 synth = "build/eco/flow/synth/lepus_lap.v"
-def = "build/eco/flow/final.def"
+def = "$eco_def"
 gds = "build/eco/flow/final.gds"
 
 # CLOSED DATABASE
-# The late change lands on the closed layout: ports, pins, their order and the outline are kept,
-# and under 3% of the instances are added, removed or resized. Not kept, with their reasons:
-#   placement   the routed repair of the change moves standard cells beside the ones it sizes
-#               (12 in the layout of ECO attempt 6), and the patch replaces 11 select cells by cells of
-#               another function; the 33 macros, which this item would also cover, are held to
-#               their places by make eco-macros-kept (Late change: APT replacement rule);
-#   clock_tree  the change adds 24 copies of the APT threshold registers and, for each channel's
-#               three, a clock buffer of its own on a net of the ungated tree (with a second
-#               beside the copies where they lie more than 60 um away); the tree's existing
-#               buffers and gates are not touched.
+# The late change lands on the closed layout: ports, pins, their order, the outline, the place of
+# every cell, macros included, and the clock tree are kept, and under 3% of the instances are
+# added, removed or resized. The cells that the change removes, moves or adds on the clock tree
+# are listed in signoff/lepus_lap_eco.frozen.toml, which make eco-frozen-table writes from the
+# records of the ECO stages and check-eco-frozen-table compares with them.
 [frozen]
 start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch replaces select cells by cells of another function, the routed repair moves standard cells beside the ones it sizes, and the change adds copies of the APT threshold registers with clock buffers of their own on the ungated tree, each listed as the ECO stages record it"
 
 [[goal]]
 figure = "eco_changed_cells_pct"

@@ -15,6 +15,20 @@ puts [format "setup at SS before repair, extracted: WNS %.1f ps, TNS %.1f ps" $s
 puts [format "hold at FF before repair, extracted: WNS %.1f ps, TNS %.1f ps" $hold_before [sta::total_negative_slack -min -corner FF]]
 set block [ord::get_db_block]
 
+# Standard cells other than fill, by name, with place and orientation. Macros are left out of the
+# record below, so that sign-off's frozen check fails on one that the repair moved.
+proc cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        set type [[$inst getMaster] getType]
+        if {[string match CORE* $type] && $type ne "CORE_SPACER"} {
+            dict set places [$inst getName] "[$inst getLocation] [$inst getOrient]"
+        }
+    }
+    return $places
+}
+set places_before [cell_places $block]
+
 # One round of OpenROAD's repair_timing on the extracted parasitics, with the nets whose pins
 # changed or moved routed again. After the routed repair it mends setup only: with the hold
 # margin too it added 2,306 hold buffers over the whole block, which took the change past its
@@ -67,6 +81,21 @@ if {$setup_before < 0 || $hold_before < $routed_hold_floor} {
 } else {
     puts "no path misses: no repair"
 }
+
+# RECORD OF CHANGES
+# The cells of the patched layout that the repair moved or removed, for the sign-off's frozen
+# table (make eco-frozen-table).
+set places_after [cell_places $block]
+set record [open $flow_dir/changes_2_repair.txt w]
+dict for {name place} $places_before {
+    if {![dict exists $places_after $name]} {
+        puts $record "removed\t$name"
+    } elseif {[dict get $places_after $name] ne $place} {
+        puts $record "moved\t$name"
+    }
+}
+close $record
+
 global_connect
 check_placement
 

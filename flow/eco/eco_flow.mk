@@ -138,10 +138,10 @@ eco-synth:
 	        SYNTH_DIR=$(ECO_SYNTH_DIR) NETLIST=$(ECO_SYNTH_DIR)/lepus_lap.v RTL='$$(ECO_LAYOUT_RTL)'
 
 # HAND-OFF VIEWS OF THE LATE CHANGE
-# Made as the closed layout's are (flow/views.mk), into build/eco/views; update-eco-views copies
-# the committed ones into views/eco once the change's layout is accepted.
+# Made as the closed layout's are (flow/views.mk), from the same constraints, into build/eco/views;
+# update-eco-views copies the committed ones into views/eco once the change's layout is accepted.
 .PHONY: update-eco-views check-eco-views
-ECO_VIEWS = VIEWS_SOURCE=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_BUILD)/views VIEWS_CONSTRAINTS=$(ECO_LAYOUT_SRC)/constraints
+ECO_VIEWS = VIEWS_SOURCE=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_BUILD)/views
 eco-views: $(ECO_LAYOUT_DIR)/final.gds
 	@$(MAKE) --no-print-directory layout-views $(ECO_VIEWS)
 
@@ -180,19 +180,55 @@ eco-check-layout: $(ECO_LAYOUT_DIR)/final.def $(ECO_FUNC_CLOCK_REPORTS) $(ECO_SH
 	    | sed -n '/^VERDICTS$$/,$$p'
 
 # SIGN-OFF OF THE LATE CHANGE
-eco-signoff: eco-src eco-synth eco-layout eco-views eco-macros-kept
-	signoff run $(ECO_CONFIG) -j $(ECO_JOBS)
+eco-signoff: eco-src eco-synth eco-layout eco-views check-eco-frozen-table
+	signoff run $(ECO_CONFIG) -j $(ECO_JOBS) $(SIGNOFF_FLAGS)
 
-# MACROS KEPT
-# The 33 macros of the late change's layout against the closed one (place, orientation, status);
-# the second target moves one by a unit in memory and passes only if the check fails.
-.PHONY: eco-macros-kept eco-macros-moved-fails
-eco-macros-kept: $(ECO_LAYOUT_DIR)/final.def
-	@python3 flow/eco/check_macros_kept.py $(FLOW_DIR)/final.def $<
+# FROZEN TABLE
+# The patch and repair stages record the cells that they remove, move and add on the clock tree
+# (changes_*.txt), and these are the exceptions of the sign-off's frozen check. make
+# eco-frozen-table writes them into signoff/, and check-eco-frozen-table fails where the committed
+# list differs from the one that the stages recorded.
+ECO_FROZEN_TABLE = signoff/lepus_lap_eco.frozen.toml
+ECO_CHANGE_RECORDS = $(ECO_LAYOUT_DIR)/changes_1_patch.txt $(ECO_LAYOUT_DIR)/changes_2_repair.txt
+.PHONY: eco-frozen-table check-eco-frozen-table eco-frozen-moved-fails
 
-eco-macros-moved-fails: $(ECO_LAYOUT_DIR)/final.def
-	@! python3 flow/eco/check_macros_kept.py $(FLOW_DIR)/final.def $< --move 'apt\[0\].u_bank.u_sram.u_macro' \
-	    && echo "the check fails on a moved macro, as it must"
+$(ECO_LAYOUT_DIR)/changes_1_patch.txt: $(ECO_LAYOUT_DIR)/1_patch.odb
+	@test -f $@ || { echo "the patch stage wrote no $@"; exit 1; }
+
+$(ECO_LAYOUT_DIR)/changes_2_repair.txt: $(ECO_LAYOUT_DIR)/2_repair.odb
+	@test -f $@ || { echo "the repair stage wrote no $@"; exit 1; }
+
+$(ECO_LAYOUT_DIR)/frozen_table.toml: $(call eco_stamps,flow/eco/frozen_table.py) $(ECO_CHANGE_RECORDS)
+	@python3 flow/eco/frozen_table.py $(ECO_CHANGE_RECORDS) > $@ || { rm -f $@; exit 1; }
+
+eco-frozen-table: $(ECO_LAYOUT_DIR)/frozen_table.toml
+	@cp $< $(ECO_FROZEN_TABLE) && grep '^    #' $(ECO_FROZEN_TABLE)
+
+check-eco-frozen-table: $(ECO_LAYOUT_DIR)/frozen_table.toml
+	@cmp -s $< $(ECO_FROZEN_TABLE) \
+	    && echo "frozen table: $(ECO_FROZEN_TABLE) is the list that the stages recorded" \
+	    || { diff $(ECO_FROZEN_TABLE) $< | head -10; \
+	         echo "frozen table: $(ECO_FROZEN_TABLE) differs from $<; run make eco-frozen-table"; exit 1; }
+
+# FROZEN CHECK ON A MOVED CELL AND MACRO
+# A copy of the change's final DEF with the core copy of the APT threshold's bit 0 and one APT
+# macro moved by one unit (tests/cases/frozen_moved). The target passes only if sign-off's frozen
+# check fails on the copy and names both.
+ECO_FROZEN_MOVED = 'u_control.apt_copy[0]$$_DFF_P_' 'apt[0].u_bank.u_sram.u_macro'
+ECO_FROZEN_MOVED_DIR = $(ECO_BUILD)/cases/frozen_moved
+
+eco-frozen-moved-fails: $(ECO_LAYOUT_DIR)/final.def
+	@mkdir -p $(ECO_FROZEN_MOVED_DIR) \
+	    && python3 tests/cases/frozen_moved/move_cells.py $< $(ECO_FROZEN_MOVED_DIR)/final.def $(ECO_FROZEN_MOVED) \
+	    && { ! signoff run $(ECO_CONFIG) --only frozen -D eco_def=$(ECO_FROZEN_MOVED_DIR)/final.def \
+	           --out $(ECO_FROZEN_MOVED_DIR)/signoff > $(ECO_FROZEN_MOVED_DIR)/signoff.log 2>&1 \
+	         || { tail -3 $(ECO_FROZEN_MOVED_DIR)/signoff.log; echo "sign-off passed a layout with moved cells"; exit 1; }; } \
+	    && grep -E '^(FAIL|ERROR) |^ +fail ' $(ECO_FROZEN_MOVED_DIR)/signoff.log \
+	    && for name in $(ECO_FROZEN_MOVED); do \
+	         grep -E '^ +fail placement: ' $(ECO_FROZEN_MOVED_DIR)/signoff.log | grep -qF "$$name (was " \
+	           || { echo "the frozen check did not name $$name"; exit 1; }; \
+	       done \
+	    && echo "the frozen check fails on a moved cell and a moved macro, as it must"
 
 # THE PROJECT'S OWN CHECKS OF THE LATE CHANGE'S NETLIST
 # Scan shift through every chain (the chain list of the patch stage, with the threshold copies in
