@@ -104,49 +104,48 @@ pin. At the parent the divider's output takes that role.
 The 33 macros hang on the register tree of ``clk``. The ``axi_clk`` tree is
 balanced to the ``clk`` registers' mean arrival. The tree is held to the
 targets of the Lepus-LAP Specification, section Clock tree targets. The
-figures below are the flow's own, with extracted parasitics, on the run 16
+figures below are the flow's own, with extracted parasitics, on the run 17
 layout, which has the placement and clock tree of run 8.
 
-.. table:: Clock pins inside the block, run 16, func mode (ps)
+.. table:: Clock pins inside the block, run 17, func mode (ps)
 
    ==================================================  ===========  ===========  ===========
    Figure                                              SS           TT           FF
    ==================================================  ===========  ===========  ===========
    insertion, mean arrival at the ``clk`` registers    418.4        313.4        253.7
    insertion target                                    475          350          280
-   ``clk`` registers, first and last about the mean    -19.8/+40.9  -13.7/+35.5  -10.9/+32.2
+   ``clk`` registers, first and last about the mean    -20.6/+40.7  -13.7/+35.4  -10.9/+32.2
    ``axi_clk`` registers, mean arrival                 431.2        315.8        248.3
    macro clock pins, first and last about that mean    -18.1/+16.5  -12.8/+12.7  -9.7/+13.1
    window about the mean (target)                      +-41.7       +-41.7       +-41.7
    worst clock-pin slew at registers and macros        45.9         40.8         38.8
-   worst clock-pin slew at the leaf clock gates        89.2         81.4         79.0
+   worst clock-pin slew at the leaf clock gates        51.1         42.3         38.9
    slew target                                         65           55           50
    ==================================================  ===========  ===========  ===========
 
-Run 16 meets the insertion and window targets. One leaf clock gate
-(``clockgate$_2130``) is over the slew target at every corner, and this
-item stays open.
+Run 17 meets the insertion, window and slew targets. It differs from run 16 of release 1.0 in
+one leaf clock gate (``clockgate$_2130``), which the repair stage moved to a tree net beside it
+(Lepus-LAP Runs, run 17).
 
 The late change keeps the tree and adds, for each channel's three threshold register copies,
 a clock buffer beside a net of the ungated tree and, where the copies lie more than 60 um away,
 a second buffer beside them. The same check on its layout (``make eco-check-layout``, ECO
-attempt 6 in the Lepus-LAP Runs) reads:
+attempt 7 in the Lepus-LAP Runs) reads:
 
-.. table:: Clock pins inside the block, late change (ECO attempt 6), func mode (ps)
+.. table:: Clock pins inside the block, late change (ECO attempt 7), func mode (ps)
 
    ==================================================  ===========  ===========  ===========
    Figure                                              SS           TT           FF
    ==================================================  ===========  ===========  ===========
    insertion, mean arrival at the ``clk`` registers    417.8        312.9        253.3
-   ``clk`` registers, first and last about the mean    -19.9/+40.7  -13.8/+35.3  -11.3/+33.7
-   ``axi_clk`` registers, mean arrival                 431.4        316.0        248.4
-   macro clock pins, first and last about that mean    -18.2/+16.7  -12.8/+12.1  -10.1/+12.5
-   worst clock-pin slew at registers and macros        46.3         40.6         38.2
-   worst clock-pin slew at the leaf clock gates        89.2         81.3         78.9
+   ``clk`` registers, first and last about the mean    -20.9/+40.3  -13.7/+35.6  -11.3/+34.2
+   ``axi_clk`` registers, mean arrival                 431.5        316.0        248.4
+   macro clock pins, first and last about that mean    -18.1/+16.6  -12.8/+12.2  -10.0/+12.6
+   worst clock-pin slew at registers and macros        45.0         39.9         37.8
+   worst clock-pin slew at the leaf clock gates        51.0         42.1         38.8
    ==================================================  ===========  ===========  ===========
 
-It meets the insertion, window and register slew targets as run 16 does, with the same leaf
-clock gate over the slew target. Before the tree was redone, the whole sign-off run of run
+It meets the insertion, window and slew targets as run 17 does. Before the tree was redone, the whole sign-off run of run
 5 read a mean ``clk`` arrival of 451.7 ps at SS and a clock latency of
 460.0 ps (the ``axi_clk`` registers at SS).
 
@@ -190,7 +189,7 @@ synchronizer's first stage, so no lockup latch is needed. In
 ``test_mode`` the reset synchronizers are bypassed and every clock gate is
 opened by ``scan_en``.
 
-.. table:: Chains, run 16
+.. table:: Chains, runs 16 and 17
 
    ====================  ===========  ==========
    Chain                 Clock        Flip-flops
@@ -255,14 +254,17 @@ the clock port's driving cell into every arc. One corner to a session keeps
 the fast model from taking the slow corner's clock-to-output, which would
 hide hold misses at the parent.
 
-The views in ``views/`` come from the closed database of the flow, the run 16 layout. The late
+The views in ``views/`` come from the closed database of the flow, the run 17 layout. The late
 change's stage builds its ECO database from that one (``build/eco/flow``), and its views are
 written by the same rules pointed at it (``make eco-views``, a part of ``make views``: ``VIEWS_SOURCE`` and
-``VIEWS_DIR`` set, with the patched constraints) into ``build/eco/views``; its LEF and Liberty
-are committed in ``views/eco/``, from ECO attempt 6. The late change's LEF equals the closed
+``VIEWS_DIR`` set, with the root's constraints, which no patch changes) into ``build/eco/views``; its LEF and Liberty
+are committed in ``views/eco/``, from ECO attempt 7. The late change's LEF equals the closed
 one; its Liberty differs in the timing of the paths that it changed. Each configuration's
 sign-off compares its committed LEF and Liberty with those just built, and holds the Liberty
 figures to 1%.
+
+The figures below were read from the run 16 views and were not read again from run 17's, whose
+layout differs in two clock nets.
 
 .. table:: Liberty figures of the run 16 views (ps), at 20 ps clock and data transitions and 5 fF
 
@@ -318,20 +320,16 @@ Sign-off status
 Signed off
 ~~~~~~~~~~
 
-The whole sign-off run of run 16, the closed layout, is recorded in
-runs/signoff.csv and in the Lepus-LAP Runs, run 16. On that layout the flow
-reads +0.8 ps of setup at SS and +5.2 ps of hold at FF, with extracted
-parasitics. Its release run (``signoff run signoff/lepus_lap.toml --release``) ended SIGNOFF
-PASS with 30 checks passed (runs/release/lepus_lap.log).
+Release 1.1 is one ``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of commit
+6ff752b (runs/release/1.1/). The closed layout is run 17 of the Lepus-LAP Runs: its release run
+ended SIGNOFF PASS, 30 checks passed, with setup +7.4 ps and hold +2.5 ps in both modes at SS, TT and FF, static drop 2.18% on VDD and 2.07% on VSS, and 41.0 ps of clock slew at TT. The flow reads +0.8 ps of setup at SS and +5.2 ps of hold at
+FF on it, with extracted parasitics, and the project's clock check passes (``make check-layout``).
 
-The late change's layout, ECO attempt 6 in the Lepus-LAP Runs, is signed off with
-``signoff/lepus_lap_eco.toml``: its release run ended SIGNOFF PASS, 31 checks passed
-(runs/release/lepus_lap_eco.log). Sign-off reads setup +6.3 ps and hold +3.6 ps in both modes at
-SS, TT and FF, and the change touched 1.23% of the closed database's placed cells. The
-project's own scan shift, reset and idle-power checks pass on it (``make eco-checks``), its
-macros stand where they stood (``make eco-macros-kept``), and its clock tree meets the
-insertion, window and register slew targets, with the one leaf clock gate of run 16 over the
-slew target (``make eco-check-layout``).
+The late change's layout, ECO attempt 7, is signed off with ``signoff/lepus_lap_eco.toml``: its
+release run ended SIGNOFF PASS, 31 checks passed, with setup +1.9 ps and hold +2.7 ps in both modes at SS, TT and FF, static drop 2.18% on VDD and 2.07% on VSS, and 39.7 ps of clock slew at TT. The change touched 1.24% of the placed cells,
+and sign-off's frozen check proves that every other cell, the macros among them, and the clock
+tree stand as in run 17. The project's own scan shift, reset and idle-power checks pass on it
+(``make eco-checks``), and so does its clock check (``make eco-check-layout``).
 
 The earlier whole sign-off run of run 5 ended SIGNOFF OPEN. It passed setup
 and hold in both modes at SS, TT and FF (worst setup +4.2 ps at SS, worst

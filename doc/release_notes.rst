@@ -1,5 +1,61 @@
-Lepus-LAP Release Notes, 1.0
-============================
+Lepus-LAP Release Notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6ff752b. It holds the same two databases as 1.0, the closed design and the
+late change to the APT replacement rule laid out as an ECO on it, with the RTL unchanged. One
+``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of 6ff752b rebuilt both and
+exited 0: both release runs ended SIGNOFF PASS and every own check passed. Its console output
+is in ``runs/release/1.1/``, and the README gives the figures of both databases.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* **Leaf clock gate.** The repair stage starts with a new step. A leaf clock gate whose routed
+  clock pin reads over 55 ps of slew at SS moves to the net of its own gated tree whose driver
+  stands within 10 um of it, chosen by extracted arrival, and only those two nets are routed
+  again. In run 17 this moved ``clockgate$_2130`` from a leaf buffer 82 um away to one 2.1 um
+  away, and its clock pin went from 89.2 to 24.3 ps at SS. The closed design is run 17, which
+  equals run 16 elsewhere: the worst leaf-gate pin reads 51.1 ps at SS, 42.3 ps at TT and
+  38.9 ps at FF, and the registers lie -20.6 to +40.7 ps about their mean. The project's clock
+  check (``make check-layout``) passes, and the ``clock_tree`` row has left
+  ``signoff/pending``. Five attempts were made before this one (Lepus-LAP Runs, run 17).
+* **Late change.** It is laid out again on run 17 by the same scripts (ECO attempt 7). Its
+  frozen check now keeps placement and the clock tree too. The patch and repair stages record
+  the cells that they replace, move and add on the tree, ``make eco-frozen-table`` writes them
+  into ``signoff/lepus_lap_eco.frozen.toml`` as the check's exceptions, and
+  ``check-eco-frozen-table`` fails where the committed list differs from the build's. Every
+  other cell, the 33 macros among them, and the tree are proved to stand as in run 17.
+  ``make eco-frozen-moved-fails`` shows the check failing on a copy with one more cell and one
+  macro moved. The project's own macros check is gone, since sign-off now covers it.
+* **Constraints of the late change.** Its design description names the root's
+  ``constraints/func.sdc``, which the layout stages and the sign-off modes read, instead of the
+  patched copy's. ``make eco-src`` fails if a patch ever changes the constraints.
+* **Release run.** ``make signoff`` passes ``SIGNOFF_FLAGS`` to both sign-off runs, so one run
+  serves as the release runs of both configurations.
+* **Views.** The Liberty models of both databases were written again from the new layouts. The
+  LEF abstracts are unchanged.
+* **Picture.** The routed picture is drawn in tiles at full width, with the supply nets and the
+  M8 and M9 layers left out, so that the macros, the cell area and the routing show.
+
+What stays listed
+~~~~~~~~~~~~~~~~~
+
+* Nothing is in ``signoff/pending``.
+* The register window has about 1 ps of room on both layouts at SS. A change of routing alone
+  moved one register 3.5 ps outside it in one of the attempts.
+* Mutant 20 survives and is argued equivalent. The lane clock-gate mutants 13 and 30 are caught
+  only by the white-box bench, which does not count at a release.
+* The late change's own proof folds the 24 threshold copies first, and the clock taps of the
+  copies come from a fixed delay model, tried on runs 16 and 17 only.
+* The late change's setup slack at sign-off is +1.9 ps, against +6.3 ps in 1.0.
+* Estimates: SRAM timing views are typical only, macro power is estimated, drop is static, and
+  SS and FF share one set of extraction rules (Lepus-LAP Integration, section Estimated).
+
+Release 1.0
+-----------
 
 Release 1.0 holds two databases of one block and their hand-off views: the closed design, and
 the late change to the APT replacement rule laid out as an ECO on it. Both end SIGNOFF PASS in
@@ -8,7 +64,7 @@ the Lepus-LAP Runs), the late change's from the ECO scripts of commit 690eee6 (E
 The README gives the figures of both.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +94,7 @@ Contents
      - ``doc/``, ``runs/``
 
 Sign-off
---------
+~~~~~~~~
 
 Both configurations ran ``signoff run ... --release`` with its release bars; their console
 output is in ``runs/release/``. The closed design's ended SIGNOFF PASS with 30 checks passed.
@@ -51,7 +107,7 @@ late change's rows of runs/signoff.csv were renewed from attempt 6 by a record r
 release run.
 
 What the late change touched
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * 1,306 cells added by the patch: 1,220 in the 48 rule instances (tag selects, the confident
   term, the nonzero terms of the address selects) and 86 for the APT threshold (24 register
@@ -67,7 +123,7 @@ What the late change touched
   slew on both layouts (``make check-layout``, ``make eco-check-layout``).
 
 What stays listed
------------------
+~~~~~~~~~~~~~~~~~
 
 * ``clock_tree`` in ``signoff/pending``: one leaf clock gate's own clock pin reads 89.2 ps of
   slew at SS against the specification's 65 ps (the project's own clock check; three attempts

@@ -1,7 +1,7 @@
 # Needs tools/tools.mk for PLACE_AND_ROUTE and flow/flow.mk for FLOW_THREADS and flow-force.
 # Views of the layout whose final.odb and final.gds stand in VIEWS_SOURCE, with the modes' SDC in
 # VIEWS_CONSTRAINTS. Another layout's views come from a second call, such as
-#   make views VIEWS_SOURCE=build/eco VIEWS_CONSTRAINTS=build/eco/src/constraints VIEWS_DIR=build/eco/views
+#   make layout-views VIEWS_SOURCE=build/eco/flow VIEWS_DIR=build/eco/views
 
 VIEWS_SOURCE ?= $(BUILD)/flow
 VIEWS_DIR ?= $(BUILD)/views

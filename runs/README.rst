@@ -259,6 +259,17 @@ utilization and hold buffers stay those of the database under them.
      - +1,306 cells
      - 
      - 
+   * - ECO 7
+     - 6ff752b
+     - late change on run 17, GDS, release run; frozen placement and tree
+     - +1.4 extracted
+     - 0
+     - +5.5 extracted
+     - 
+     - 0
+     - +1,306 cells
+     - 
+     - 
 
 
 Records
@@ -285,5 +296,8 @@ Records
 * ``runs/eco2_behind_compares.rst``: ECO attempts 2 to 6, the late change
   behind the rules' compares, the threshold copies, their clock buffers and
   the closed ECO.
+* ``runs/eco7_on_run17.rst``: ECO attempt 7, the late change laid out
+  again on run 17 and held by the frozen check's placement and clock tree.
 * ``runs/release/``: the console output of the release runs of both
-  configurations.
+  configurations, for release 1.0 at its top and for release 1.1 in
+  ``runs/release/1.1/`` with the closing lines of its ``make signoff`` run.

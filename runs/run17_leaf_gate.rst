@@ -27,8 +27,8 @@ Attempts
 
 Runs 11, 12 and 14 and a routed buffer at the gate are recorded with runs 6 to 16. Each mended
 the pin and moved other registers out of sign-off's slew limit or the window. Five more were
-tried from run 16's placement (attempts 5 and 6), tree (attempts 7 and 8) or routed database
-(attempt 9).
+tried: attempts 5 to 7 build the tree again from run 16's placement, attempt 8 works on attempt
+6's routed database and attempt 9 on run 16's.
 
 5. **Clustering limit.** The builder's ``-sink_clustering_max_diameter`` at 50 um. The whole
    tree was rebuilt differently: insertion went up by 14 ps, macros reached +31.6 ps about the
@@ -100,9 +100,11 @@ attempt 6 moved it out by changing only the routing.
      - window fails
      - passes
 
-Run 17's figures are those of its rebuild with ``make finish`` at commit e1b876f. The
-attempt 6 column and the gate's own slew in the last two columns come from our own timing
-sessions on the routed databases. Sign-off's figures for run 17 are in the Lepus-LAP README.
+Run 17's figures are those of its rebuild with ``make finish`` at commit e1b876f, whose final
+DEF equals the trial's and the release build's of commit 6ff752b byte for byte. The attempt 6
+column and the gate's own slew in the last two columns come from our own timing sessions on the
+routed databases. The release run of run 17 ended SIGNOFF PASS with 30 checks passed, setup
++7.4 ps and hold +2.5 ps (``runs/release/1.1/lepus_lap.log``).
 
 What was not tried: moving the gate's registers, or a copy of the gate for them, since both
 change placement around the APT pairs, and run 14's copies of spread leaf gates had moved value
