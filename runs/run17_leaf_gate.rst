@@ -87,10 +87,10 @@ attempt 6 moved it out by changing only the routing.
      - 418.4 / 313.4 / 253.7 ps
      - 421.0 / 315.7 / 255.9 ps
      - 418.4 / 313.4 / 253.7 ps
-   * - hold buffers of the last fixes
-     - 0
-     - 0
-     - 0
+   * - hold buffers of the tree, route and repair stages
+     - 8,478
+     - 9,134
+     - 8,478
    * - setup at SS, hold at FF (flow)
      - +0.8 / +5.2 ps
      - +1.7 / +4.2 ps
