@@ -50,7 +50,7 @@ check-route: $(BUILD)/flow/final.def
 # checks of its rule nets and frozen table (each with the run that must fail), and its proof.
 CI_STEPS ?= function place early check-floorplan finish check-route equivalence \
     eco-src eco-layout eco-rule-nets eco-rule-nets-unpatched eco-fold-swapped-fails \
-    check-eco-frozen-table eco-frozen-moved-fails eco-equivalence
+    check-eco-frozen-table eco-frozen-moved-fails eco-equivalence view-figures
 
 ci: export EQUIVALENCE_STAGE = final
 ci:

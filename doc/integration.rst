@@ -263,23 +263,50 @@ one; its Liberty differs in the timing of the paths that it changed. Each config
 sign-off compares its committed LEF and Liberty with those just built, and holds the Liberty
 figures to 1%.
 
-The figures below were read from the run 16 views and were not read again from run 17's, whose
-layout differs in two clock nets.
+The tables below are printed by ``make view-figures`` (flow/views/view_figures.py) from the
+committed models, the closed design's first and the late change's second; each figure is the
+model's table read at the stated transitions and load, with linear interpolation between its
+points. The scan inputs are shown apart from the other ``clk`` inputs, since they are timed
+in shift. On the run 16 models of release 1.0 the same script gives every figure of the table
+that release 1.0 printed here but the worst setup of the ``clk`` inputs at TT and FF, which
+that table gave as 20.3 and 40.4 ps and which the models hold at 0.9 and -2.9 ps (a setup
+figure that falls from SS to FF, as every other row does); the 1.0 table's source was not
+kept, so the two readings cannot be set side by side further.
 
-.. table:: Liberty figures of the run 16 views (ps), at 20 ps clock and data transitions and 5 fF
+.. table:: Liberty figures of the run 17 views (ps), at 20 ps clock and data transitions and 5 fF
 
    ==========================================  ==============  ==============  ==============
    Figure                                      SS              TT              FF
    ==========================================  ==============  ==============  ==============
-   ``clk`` tree path, least to most            360.1 to 477.8  276.1 to 361.9  226.5 to 295.8
-   minimum ``clk`` period                      832.2           765.1           739.0
-   clock to output, ``probe_req_*``            529.9 to 749.5  396.9 to 529.8  319.9 to 406.5
-   clock to output, ``fwd_*``                  532.1 to 707.7  392.9 to 511.4  310.3 to 412.9
+   ``clk`` tree path, least to most            358.4 to 477.6  275.7 to 361.8  226.5 to 295.9
+   minimum ``clk`` period                      832.4           765.0           738.9
+   clock to output, ``probe_req_*``            530.3 to 748.3  397.3 to 529.3  320.3 to 406.4
+   clock to output, ``fwd_*``                  531.9 to 701.4  393.0 to 511.3  310.4 to 412.9
    clock to output, ``s_axi_*`` (``axi_clk``)  533.7 to 753.4  388.2 to 530.0  302.2 to 409.1
-   worst setup, ``clk`` inputs                 19.0            20.3            40.4
-   worst hold, ``clk`` inputs                  353.8           270.6           221.0
+   worst setup, ``clk`` inputs but ``scan_*``  18.4            1.1             -4.1
+   worst hold, ``clk`` inputs but ``scan_*``   353.8           270.6           221.0
+   worst setup, ``scan_*`` inputs              261.9           195.5           160.5
+   worst hold, ``scan_*`` inputs               326.8           245.8           203.0
    worst setup, ``s_axi_*`` inputs             293.6           178.8           120.9
    worst hold, ``s_axi_*`` inputs              323.4           244.3           196.2
+   ==========================================  ==============  ==============  ==============
+
+.. table:: Liberty figures of the ECO attempt 7 views (ps), at 20 ps clock and data transitions and 5 fF
+
+   ==========================================  ==============  ==============  ==============
+   Figure                                      SS              TT              FF
+   ==========================================  ==============  ==============  ==============
+   ``clk`` tree path, least to most            357.7 to 476.9  275.1 to 363.9  225.8 to 300.2
+   minimum ``clk`` period                      831.2           770.4           747.0
+   clock to output, ``probe_req_*``            529.6 to 745.2  396.7 to 527.5  319.8 to 412.9
+   clock to output, ``fwd_*``                  531.7 to 698.9  392.3 to 511.3  309.9 to 412.9
+   clock to output, ``s_axi_*`` (``axi_clk``)  534.1 to 764.0  388.4 to 536.9  302.4 to 407.3
+   worst setup, ``clk`` inputs but ``scan_*``  20.1            1.4             -4.1
+   worst hold, ``clk`` inputs but ``scan_*``   353.9           270.6           220.9
+   worst setup, ``scan_*`` inputs              262.1           195.7           160.7
+   worst hold, ``scan_*`` inputs               327.1           245.9           202.8
+   worst setup, ``s_axi_*`` inputs             298.6           182.2           122.0
+   worst hold, ``s_axi_*`` inputs              323.9           244.6           196.4
    ==========================================  ==============  ==============  ==============
 
 Every figure is taken at the clock pin and includes the block's

@@ -37,6 +37,10 @@ Changes since 1.0
   serves as the release runs of both configurations.
 * **Views.** The Liberty models of both databases were written again from the new layouts. The
   LEF abstracts are unchanged.
+  After the release commit, the Liberty tables of the Lepus-LAP Integration (section Timing views) were
+  printed again from these models by a new ``make view-figures``, for both databases; 1.0's
+  table, whose source was not kept, gave two figures that its models do not hold (worst setup of
+  the ``clk`` inputs at TT and FF). No design or sign-off input changed.
 * **Picture.** The routed picture is drawn in tiles at full width, with the supply nets and the
   M8 and M9 layers left out, so that the macros, the cell area and the routing show.
 

@@ -9,6 +9,9 @@ VIEWS_CONSTRAINTS ?= constraints
 VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_SUPPLY_LAYERS ?= M8 M9
+# The layouts that the committed views come from, named in the Liberty tables.
+VIEWS_RUN = the run 17 views
+VIEWS_ECO_RUN = the ECO attempt 7 views
 VIEWS_LAYOUT = $(VIEWS_SOURCE)/final.odb $(VIEWS_DIR)/source
 VIEWS_COMMON = flow/setup.tcl flow/settings.tcl /opt/signoff/sdc.tcl
 
@@ -72,7 +75,7 @@ $(VIEWS_SDC): $(VIEWS_DIR)/lepus_lap_%.sdc: $(call views_stamps,flow/views/const
 
 # TARGETS
 # update-views copies the views that are committed, once a new layout has been accepted.
-.PHONY: views layout-views check-views update-views
+.PHONY: views layout-views check-views update-views view-figures
 # layout-views makes the views of the layout that VIEWS_SOURCE names; views makes the closed
 # layout's, and flow/eco/eco_flow.mk adds the late change's to it.
 layout-views: $(VIEWS_FILES)
@@ -84,6 +87,11 @@ check-views: $(VIEWS_COMMITTED)
 
 update-views: $(VIEWS_COMMITTED)
 	cp $^ views/
+
+# The Liberty table of the Lepus-LAP Integration, from the committed models of both layouts.
+view-figures:
+	python3 flow/views/view_figures.py views --corners $(VIEWS_CORNERS) --run "$(VIEWS_RUN)"
+	python3 flow/views/view_figures.py views/eco --corners $(VIEWS_CORNERS) --run "$(VIEWS_ECO_RUN)"
 
 # Sign-off compares the committed views with these.
 SIGNOFF_INPUTS += $(VIEWS_COMMITTED)
