@@ -150,3 +150,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.58
 max = 1.62
+
+# POWER, from release 1.2 on: sign-off's power on the sustained workload at TT, macros included
+# (release 1.1: 279.5 mW). With 96 instances on the processor, 10 mW here is about 1 W of chip power.
+[[goal]]
+figure = "power_mw"
+max = 255
