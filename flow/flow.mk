@@ -174,3 +174,31 @@ doc/layout.png: $(FLOW_DIR)/placed.png
 
 doc/layout_routed.png: $(FLOW_DIR)/final.png
 	convert $< -resize 960x -colors 64 $@
+
+# POWER AND CLOCK GATE REPORTS
+# Sign-off's power of a run split into macros, fixed estimates and standard cells, with each macro
+# clock pin's share of edges and of enable (SIGNOFF_RUN names the run's folder); the hold buffers
+# of the final layout by endpoint class; and each macro clock gate's enable timing at SS and FF.
+SIGNOFF_RUN ?= $(BUILD)/signoff/lepus_lap
+MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+.PHONY: power-split hold-buffers macro-gates
+power-split:
+	@python3 scripts/power_split.py --run $(SIGNOFF_RUN) --limits signoff/lepus_lap.limits.toml --libs $(MACRO_LIBS)
+
+$(FLOW_DIR)/reports/hold_buffers.txt: $(call stamps,flow/report_hold_buffers.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.odb)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs \
+	    && { FLOW_DIR=$(FLOW_DIR) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) REPORT=$@ \
+	         $(PLACE_AND_ROUTE) flow/report_hold_buffers.tcl > $(FLOW_DIR)/logs/report_hold_buffers.log 2>&1 \
+	         || { tail -20 $(FLOW_DIR)/logs/report_hold_buffers.log; exit 1; }; } \
+	    && sed -n '1,12p' $@
+
+$(FLOW_DIR)/reports/macro_gates_%.txt: $(call stamps,flow/report_macro_gates.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.odb)
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs \
+	    && { FLOW_DIR=$(FLOW_DIR) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_CORNER=$* REPORT=$@ \
+	         $(PLACE_AND_ROUTE) flow/report_macro_gates.tcl > $(FLOW_DIR)/logs/report_macro_gates_$*.log 2>&1 \
+	         || { tail -20 $(FLOW_DIR)/logs/report_macro_gates_$*.log; exit 1; }; } \
+	    && tail -1 $@
+
+hold-buffers: $(FLOW_DIR)/reports/hold_buffers.txt
+macro-gates: $(FLOW_DIR)/reports/macro_gates_SS.txt $(FLOW_DIR)/reports/macro_gates_FF.txt

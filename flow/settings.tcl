@@ -38,7 +38,8 @@ set scan_chains 16                   ;# one for axi_clk, the rest balanced over 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx16f_ASAP7_75t_L   ;# for a macro clock pin without a gate of its own
+set macro_gate_pattern {(^|\.)u_(read_|write_)?gate\.u_cell$}   ;# gating cells of lap_macro_gate
 set clock_max_skew 30                ;# ps
 set clock_delay_stage 22             ;# ps, one delay buffer at SS
 set clock_balance_rounds 4
