@@ -9,6 +9,7 @@ CONFIG := signoff/lepus_lap.toml
 THREADS ?= 8
 
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BUF_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
@@ -25,7 +26,7 @@ all: place
 
 # RTL AND BENCH
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module lepus_lap $(RTL) tb/models/*.v $(ICG_MODEL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module lepus_lap $(RTL) tb/models/*.v $(ICG_MODEL) $(BUF_MODEL)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench

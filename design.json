@@ -3,6 +3,7 @@
   "files": [
     "rtl/lap_reset_sync.v",
     "rtl/lap_clock_gate.v",
+    "rtl/lap_macro_gate.v",
     "rtl/lap_sram_256x64.v",
     "rtl/lap_sram_64x64_1r1w.v",
     "rtl/lap_hash_context.v",

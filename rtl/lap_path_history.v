@@ -1,6 +1,7 @@
 // Path history with branch checkpoints, flush restore and the allocation tail.
 module lap_path_history (
   input  wire        clk,
+  input  wire        test_enable,
   input  wire        reset_n,
   input  wire        br_valid,
   input  wire [5:0]  br_tag,
@@ -66,9 +67,11 @@ module lap_path_history (
 
   lap_sram_64x64_1r1w u_checkpoint (
     .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (flush_valid & reset_n),
     .read_address  (flush_tag),
     .read_data     (checkpoint),
+    .write_clock_enable (branch),
     .write_enable  (branch),
     .write_address (br_tag),
     .write_data    (base)

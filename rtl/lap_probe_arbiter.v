@@ -21,6 +21,7 @@ module lap_probe_arbiter #(
 
   // ACCEPTED PROBES BY PIPE
   output reg  [3:0]          accept_valid,
+  output reg  [3:0]          offer_valid,       // a probe is offered for the bank: accept_valid without the ready
   output reg  [27:0]         accept_lqid,
   output reg  [179:0]        accept_address,
 
@@ -171,6 +172,7 @@ module lap_probe_arbiter #(
   always @(*) begin
     for (v = 0; v < 4; v = v + 1) begin
       accept_valid[v] = (accepted[0] & accept_pipe[0][v]) | (accepted[1] & accept_pipe[1][v]);
+      offer_valid[v]  = (probe_req_valid[0] & accept_pipe[0][v]) | (probe_req_valid[1] & accept_pipe[1][v]);
       accept_lqid[7*v +: 7] = accept_lqid_steered[7*v +: 7];
       accept_address[45*v +: 45] = pipe[0][v] ? probe_req_addr[44:0] : probe_req_addr[89:45];
     end

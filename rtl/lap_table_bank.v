@@ -6,6 +6,8 @@ module lap_table_bank #(
   parameter INPUT_BITS = 12
 ) (
   input  wire                  clk,
+  input  wire                  macro_clk,         // free clock, gated at the macro
+  input  wire                  test_enable,
   input  wire                  reset_n,
   input  wire                  walk_active,
   input  wire [7:0]            walk_row,
@@ -134,7 +136,8 @@ module lap_table_bank #(
   wire [63:0] write_word;
 
   lap_sram_256x64 u_sram (
-    .clk(clk),
+    .clk(macro_clk),
+    .test_enable(test_enable),
     .enable(sram_enable),
     .write_enable(sram_write),
     .address(sram_address),

@@ -6,6 +6,7 @@ module lap_vb_bank (
   input  wire        alloc_valid,
   input  wire [6:0]  alloc_lqid,
   input  wire        accept_valid,
+  input  wire        offer_valid,       // a probe is offered for the bank: high whenever accept_valid is
   input  wire [6:0]  accept_lqid,
   input  wire [44:0] accept_addr,
   input  wire        response_valid,
@@ -130,12 +131,17 @@ module lap_vb_bank (
   end
 
   // MACROS
-  // The AGU row goes to both read ports with no logic in front, for the input budget.
+  // The AGU row goes to both read ports with no logic in front, for the input budget. The
+  // write clocks are gated by registered signals of the same cycle, since the late ready and
+  // the row decode of the data write leave their gates no setup: the offer of a probe for the
+  // address macro, and the response for the data macro.
   lap_sram_64x64_1r1w u_addr_sram (
     .clk(clk),
+    .test_enable(test_enable),
     .read_enable(agu_valid),
     .read_address(agu_lqid[5:0]),
     .read_data(stored_addr_word),
+    .write_clock_enable(offer_valid),
     .write_enable(accept_valid),
     .write_address(accept_lqid[5:0]),
     .write_data({19'd0, accept_addr})
@@ -143,9 +149,11 @@ module lap_vb_bank (
 
   lap_sram_64x64_1r1w u_data_sram (
     .clk(clk),
+    .test_enable(test_enable),
     .read_enable(agu_valid),
     .read_address(agu_lqid[5:0]),
     .read_data(stored_data),
+    .write_clock_enable(response_valid),
     .write_enable(data_write),
     .write_address(response_row),
     .write_data(response_data)

@@ -189,6 +189,7 @@ module lepus_lap #(
 
   lap_path_history u_path (
     .clk          (clk),
+    .test_enable  (scan_en),
     .reset_n      (reset_n),
     .br_valid     (br_valid),
     .br_tag       (br_tag),
@@ -429,6 +430,8 @@ module lepus_lap #(
         .INPUT_BITS (12)
       ) u_bank (
         .clk          (lht_clk),
+        .macro_clk    (clk),
+        .test_enable  (scan_en),
         .reset_n      (reset_n),
         .walk_active  (walk_active),
         .walk_row     (walk_row),
@@ -480,6 +483,8 @@ module lepus_lap #(
         .INPUT_BITS (45)
       ) u_bank (
         .clk          (apt_clk),
+        .macro_clk    (clk),
+        .test_enable  (scan_en),
         .reset_n      (reset_n),
         .walk_active  (walk_active),
         .walk_row     (walk_row),
@@ -553,6 +558,7 @@ module lepus_lap #(
 
   // PROBE ARBITRATION
   wire [3:0]   accept_valid;
+  wire [3:0]   offer_valid;
   wire [27:0]  accept_lqid;
   wire [179:0] accept_address;
   wire [1:0]   response_expect_valid;
@@ -575,6 +581,7 @@ module lepus_lap #(
     .probe_req_lqid    (probe_req_lqid),
     .probe_req_ready   (probe_req_ready),
     .accept_valid      (accept_valid),
+    .offer_valid       (offer_valid),
     .accept_lqid       (accept_lqid),
     .accept_address    (accept_address),
     .response_expect_valid (response_expect_valid),
@@ -637,6 +644,7 @@ module lepus_lap #(
         .alloc_valid    (alloc_valid[p]),
         .alloc_lqid     (alloc_lqid[7*p +: 7]),
         .accept_valid   (accept_valid[p]),
+        .offer_valid    (offer_valid[p]),
         .accept_lqid    (accept_lqid[7*p +: 7]),
         .accept_addr    (accept_address[45*p +: 45]),
         .response_valid (response_valid[p]),
