@@ -68,15 +68,21 @@ set_keep_hierarchy -ports lap_apt_update
 read_rtl -top lepus_lap -unit_per_file -blackbox fakeram_256x64 -blackbox fakeregfile_64x64 {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# ROOT CLOCK GATES
-# Every ICG cell in the RTL is a root gate of a lap_clock_gate; synthesis keeps them all, also
-# those that look always enabled.
+# ROOT AND MACRO CLOCK GATES
+# Every ICG cell in the RTL is a root gate of a lap_clock_gate or a macro gate of a
+# lap_macro_gate; synthesis keeps them all, also those that look always enabled.
 set root_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 if {![llength $root_gates]} {
     error "no root clock gate (an ICG cell) in the RTL"
 }
 set_dont_touch $root_gates
 puts "root clock gates kept: [llength $root_gates]"
+
+# MACRO CLOCK DRIVERS
+# Each macro gate drives its pin through a clock buffer of its own, which synthesis keeps.
+set macro_drivers [get_cells -quiet -filter "ref_name =~ BUF*" *]
+set_dont_touch $macro_drivers
+puts "macro clock drivers kept: [llength $macro_drivers]"
 
 synthesize -effort medium -stages $out_dir/hints
 
