@@ -32,7 +32,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold_margin $hold_margin
+allow_delay_cells 1
+repair_timing -hold_margin $global_route_hold_margin
+allow_delay_cells 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 check_placement

@@ -48,36 +48,81 @@ proc pin_of {inst pin} {
     get_pins "[string map {\\ {}} [$inst getName]]/$pin"
 }
 
+# Registers behind a gated net, through buffers.
+proc registers_behind {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master]} {
+                lappend pins [pin_of $inst CLK]
+            } elseif {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# The register mean at SS, against which each moved leaf gate's registers are reported.
+set core_registers {}
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend core_registers $pin
+    }
+}
+set core_mean [mean_arrival $core_registers]
+
 set moves {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     if {[regexp {(^|\.)u_\w*gate\.u_icg$} [string map {\\ {}} [$inst getName]]]} continue
+    if {[regexp $macro_gate_pattern [string map {\\ {}} [$inst getName]]]} continue
     set clock_pin [pin_of $inst CLK]
     set slew [expr {max([get_property $clock_pin slew_max_rise], [get_property $clock_pin slew_max_fall])}]
     if {$slew <= $leaf_gate_slew} continue
+    set registers [registers_behind [[$inst findITerm GCLK] getNet]]
+    set late [expr {[llength $registers] ? [mean_arrival $registers] - $core_mean : 0.0}]
 
     set net [[$inst findITerm CLK] getNet]
     set tree [gated_tree $net]
     set arrival [get_property $clock_pin arrival_max_rise]
+    # The nearest drivers first; further ones only where none stands that near (run 25).
     set best ""
-    foreach candidate [$block getNets] {
-        if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net || [$candidate isDoNotTouch]} continue
-        set driver [clock_driver $candidate]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        if {[distance $inst [$driver getInst]] > $leaf_gate_tap_distance || [gated_tree $candidate] ne $tree} continue
-        set gap [expr {abs([get_property [pin_of [$driver getInst] Y] arrival_max_rise] - $arrival)}]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $candidate
-            set best_gap $gap
+    foreach reach [list $leaf_gate_tap_distance $leaf_gate_reach] {
+        foreach candidate [$block getNets] {
+            if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net || [$candidate isDoNotTouch]} continue
+            set driver [clock_driver $candidate]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            if {[distance $inst [$driver getInst]] > $reach || [gated_tree $candidate] ne $tree} continue
+            set gap [expr {abs([get_property [pin_of [$driver getInst] Y] arrival_max_rise] - $arrival)}]
+            if {$best eq "" || $gap < $best_gap} {
+                set best $candidate
+                set best_gap $gap
+            }
         }
+        if {$best ne ""} break
     }
     if {$best eq ""} {
-        puts [format "leaf gate %s: %.1f ps of slew, no net of its tree within %.0f um" [$inst getName] $slew $leaf_gate_tap_distance]
+        puts [format "leaf gate %s: %.1f ps of slew, registers %+.1f ps about the mean, no net of its tree within %.0f um" \
+            [$inst getName] $slew $late $leaf_gate_reach]
         continue
     }
     lappend moves [list $inst $net $best]
-    puts [format "leaf gate %s: %.1f ps of slew, arrival %.1f ps, moved to %s, %.1f ps from its arrival" \
-        [$inst getName] $slew $arrival [$best getName] $best_gap]
+    puts [format "leaf gate %s: %.1f ps of slew, registers %+.1f ps about the mean, moved to %s, %.1f ps from its arrival" \
+        [$inst getName] $slew $late [$best getName] $best_gap]
 }
 
 # Upsized leaf gates are dont_touch from the tree stage on.
@@ -108,6 +153,7 @@ puts "leaf gates moved to a nearer net: [llength $moves]"
 # A make include can name a repair of the layout tool's own. Without one, a single round of
 # repair runs on the extracted parasitics, and the nets whose pins changed or moved are routed
 # again.
+allow_delay_cells 1
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
     source $::env(ROUTED_REPAIR_HOOK)
 } else {
@@ -135,6 +181,7 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""}
     detailed_route -output_drc $flow_dir/reports/repair_route_drc.rpt -verbose 1
     puts "nets routed again after repair: $rerouted"
 }
+allow_delay_cells 0
 
 # LAST FIXES
 # A hold miss that the rounds leave (one of 0.3 ps in run 15) gets a buffer in front of its
@@ -188,6 +235,58 @@ if {[llength $hold_buffers]} {
     detailed_route -output_drc $flow_dir/reports/fix_route_drc.rpt -verbose 1
 }
 puts "hold buffers of the last fixes: [llength $hold_buffers]"
+
+# THRESHOLD VOLTAGE
+# An SLVT cell goes to LVT where its paths keep vt_swap_setup_margin of setup at SS, the cells with
+# the most slack first, each swap timed and taken back where a path of the cell falls under the
+# margin. The two thresholds share one footprint and pins, so no wire changes. Clock cells keep
+# theirs, since a slower clock cell moves the register window; fill keeps its own implant.
+read_extracted 11_repair_vt
+set vt_candidates {}
+set vt_before 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(FILLER|DECAP|TAP)} $master]} continue
+    incr vt_before
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock 1
+            break
+        }
+    }
+    if {$clock || [$inst isDoNotTouch]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst ne "" && $worst >= $vt_swap_setup_margin} {
+        lappend vt_candidates [list $worst $inst $master]
+    }
+}
+set vt_swapped 0
+foreach candidate [lsort -real -decreasing -index 0 $vt_candidates] {
+    lassign $candidate slack inst master
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+    set name [string map {\\ {}} [$inst getName]]
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    if {$worst ne "" && $worst < $vt_swap_setup_margin} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    } else {
+        incr vt_swapped
+    }
+}
+puts [format "SLVT cells to LVT: %d of %d, setup at SS %.1f ps after" $vt_swapped $vt_before [sta::worst_slack -max -corner SS]]
 
 # FILL
 # Cells that repair moved or added leave gaps in the rows.

@@ -2,7 +2,7 @@ set input netlist
 source [file join [file dirname [info script]] setup.tcl]
 
 # CORE SIZE
-# Synthesized cells and macros at the starting utilization, landscape.
+# Synthesized cells and macros at the starting utilization, landscape, unless frozen.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,9 +22,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+# The outline is frozen at the netlist of release 1.0 (the specification's outline goal), so a
+# later netlist keeps that core and only reports its own utilization in it.
+if {[info exists core_frozen]} {
+    lassign $core_frozen core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+    set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
+}
 puts [format "core: cells %.1f um2, macros %.1f um2, %.2f x %.2f um, utilization %.1f%%, aspect %.3f" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]

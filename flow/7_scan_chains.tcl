@@ -101,19 +101,47 @@ if {[lsort [dict keys $domains]] ne [list axi_clk:0:H clk:0:H]} {
     error "scan flops on clocks [dict keys $domains]; chains are planned for rising clk and axi_clk"
 }
 
+# CLOCK GROUPS
+# The flops behind one leaf clock gate of synthesis share a gated net, which the tree stage
+# clocks as one; flops of two gates can arrive tens of ps apart. A flop whose clock net holds
+# few flops is keyed by that net's middle, so that the flops of one gate follow each other in a
+# chain and a scan input is clocked with the output that feeds it; others by their own place.
+set group_of {}
+set group_middle {}
+set clock_nets {}
+dict for {inst clock} $flops {
+    dict lappend clock_nets [[$inst findITerm CLK] getNet] $inst
+}
+dict for {net members} $clock_nets {
+    if {[llength $members] > $scan_group_flops} continue
+    set xs {}
+    foreach inst $members {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        dict set group_of $inst [$net getName]
+    }
+    dict set group_middle [$net getName] [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+}
+puts "clock groups kept together in chains: [dict size $group_middle]"
+
 # CHAINS
 # Chain 0 takes the axi_clk registers. The clk registers go in equal shares, by x, to the other
 # chains, and each chain runs through its strip in bands of 5 um, turning at the end of each.
+# Within a band a unit goes by its clock group's middle, then by its own place.
 proc serpentine {units} {
-    global dbu
+    global dbu group_of group_middle
     set band [expr {5.0 * $dbu}]
     set keyed [lmap unit $units {
         set row [expr {int([lindex $unit 1] / $band)}]
-        list [expr {$row * 1e7 + ($row % 2 ? -[lindex $unit 0] : [lindex $unit 0])}] [lindex $unit 2]
+        set first [lindex $unit 2 0]
+        set x [lindex $unit 0]
+        set key [expr {[dict exists $group_of $first] ? [dict get $group_middle [dict get $group_of $first]] : $x}]
+        set sign [expr {$row % 2 ? -1 : 1}]
+        list [expr {$row * 1e7 + $sign * $key}] [expr {$sign * $x}] [lindex $unit 2]
     }]
     set order {}
-    foreach unit [lsort -real -index 0 $keyed] {
-        lappend order {*}[lindex $unit 1]
+    foreach unit [lsort -real -index 0 [lsort -real -index 1 $keyed]] {
+        lappend order {*}[lindex $unit 2]
     }
     return $order
 }

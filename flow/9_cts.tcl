@@ -110,45 +110,100 @@ proc delay_net {net stages} {
 }
 set delay_chains {}
 
-# MACRO CLOCK BUFFERS
-# The tree builder would give the macros a tree of their own, clocked well ahead of the
-# registers. Each macro's clock pins get a buffer of their own beside them instead, which the
-# builder takes for a sink with the buffer's delay behind it and balances with the registers.
-# A buffer at an APT pin channel joins the channel's group, since the legalizer keeps all other
-# cells out of it; the pins lie on the macro edges, just outside the channel's region.
-# Buffers made in this stage are named apart from their nets, since a netlist reader refuses a
-# cell and a net of one name.
+# MACRO CLOCK GATES
+# Each macro clock pin has a gate of its own from the RTL (lap_macro_gate), whose buffer drives
+# the pin. The buffer goes to the pin and its gate beside it, so that the gated net and the
+# buffer's output stay short. The tree builder counts the time behind the gate and buffer when
+# it balances, so the macro pin, not the gate, is balanced with the registers. A pin without a
+# gate gets a buffer of its own beside it, as the builder would otherwise give the macros a tree
+# of their own, clocked well ahead of the registers. A buffer or gate at an APT pin channel joins
+# the channel's group, since the legalizer keeps all other cells out of it; the pins lie on the
+# macro edges, just outside the channel's region. Buffers made in this stage are named apart
+# from their nets, since a netlist reader refuses a cell and a net of one name.
+proc join_channel {inst x y} {
+    global block dbu
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] - $dbu && $x <= [$box xMax] + $dbu && $y >= [$box yMin] && $y <= [$box yMax]} {
+                $group addInst $inst
+                return
+            }
+        }
+    }
+}
+
+proc macro_gate_of {iterm} {
+    global macro_gate_pattern
+    set net [$iterm getNet]
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set buffer [$driver getInst]
+        set gate_net [[$buffer findITerm A] getNet]
+        if {$gate_net eq "NULL"} return {}
+        foreach gate_pin [$gate_net getITerms] {
+            set gate [$gate_pin getInst]
+            if {[$gate_pin isOutputSignal] && [regexp $macro_gate_pattern [string map {\\ {}} [$gate getName]]]} {
+                return [list $gate $buffer]
+            }
+        }
+    }
+    return {}
+}
+
 set macro_buffers {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pins [lmap iterm [$inst getITerms] { expr {[$iterm isClocked] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
-    set clock [[lindex $pins 0] getNet]
+    set ungated {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+        set found [macro_gate_of $iterm]
+        if {![llength $found]} {
+            lappend ungated $iterm
+            continue
+        }
+        lassign $found gate buffer
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        # The gate's clock pin gets a buffer beside it: as a lone sink in a pin channel the
+        # gate was clustered with sinks up to 83 um away, and its pin read 67.9 ps of slew at
+        # SS (run 18).
+        set gate_name [string map {\\ {} [ _ ] _ . _} [$gate getName]]
+        set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_gate_clock_buffer] ${gate_name}_clock_buffer]
+        set gate_net [odb::dbNet_create $block ${gate_name}_clock]
+        $gate_net setSigType CLOCK
+        [$gate_buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+        [$gate_buffer findITerm Y] connect $gate_net
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $gate_net
+        foreach cell [list $buffer $gate $gate_buffer] {
+            $cell setLocation $pin_x $pin_y
+            $cell setPlacementStatus PLACED
+            join_channel $cell $pin_x $pin_y
+        }
+        lappend macro_buffers $buffer $gate_buffer
+        lappend macro_gates $gate
+    }
+    if {![llength $ungated]} continue
+    set clock [[lindex $ungated 0] getNet]
     set name "[string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
+    foreach iterm $ungated {
         $iterm disconnect
         $iterm connect $net
     }
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    lassign [[lindex $ungated 0] getAvgXY] found pin_x pin_y
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    foreach group [$block getGroups] {
-        set region [$group getRegion]
-        if {$region eq "NULL"} continue
-        foreach box [$region getBoundaries] {
-            if {$pin_x >= [$box xMin] - $dbu && $pin_x <= [$box xMax] + $dbu \
-                    && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
-                $group addInst $buffer
-            }
-        }
-    }
+    join_channel $buffer $pin_x $pin_y
     lappend macro_buffers $buffer
 }
-puts "macro clock buffers: [llength $macro_buffers]"
+puts "macro clock gates: [llength $macro_gates], macro clock buffers: [llength $macro_buffers]"
 
 # ROOT CLOCK GATES
 # The lap_clock_gate instances go to the middle of the registers, where the trunk from the
@@ -184,8 +239,11 @@ foreach gate $root_gates {
     $gate setPlacementStatus FIRM
 }
 foreach buffer $macro_buffers {
-    set_dont_touch [get_cells [$buffer getName]]
-    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+    set_dont_touch [get_cells [string map {\\ {}} [$buffer getName]]]
+    set_dont_touch [get_nets [string map {\\ {}} [[[$buffer findITerm Y] getNet] getName]]]
+}
+foreach gate $macro_gates {
+    set_dont_touch [get_cells [string map {\\ {}} [$gate getName]]]
 }
 puts "root clock gates: [llength $root_gates]"
 
@@ -197,6 +255,7 @@ puts "root clock gates: [llength $root_gates]"
 set leaf_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+    if {[lsearch -exact $macro_gates $inst] >= 0} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
     set x_sum 0.0
@@ -219,7 +278,11 @@ check_placement
 puts "leaf clock gates moved to their registers: $leaf_gates"
 
 # CLOCK TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# Leaf clusters of at most clock_sink_cluster sinks: with the builder's 64, leaf gates hung on
+# long leaf nets read up to 64 ps of slew at SS, routed, and a step of the repair stage moved 228
+# of them, which took registers 52.9 ps past the mean (run 21); with 32, 4 moved (run 25).
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_sink_cluster
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -238,6 +301,7 @@ set upsized_gates {}
 set leaf_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact $root_gates $inst] >= 0} continue
+    if {[lsearch -exact $macro_gates $inst] >= 0} continue
     if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
     lappend leaf_gates $inst
     if {[pin_slew "[string map {\\ {}} [$inst getName]]/GCLK"] <= $clock_gate_slew} continue
@@ -396,7 +460,11 @@ foreach inst [$block getInsts] {
 foreach inst $held {
     $inst setPlacementStatus FIRM
 }
+# Setup and hold are repaired in one call, which lets hold take setup slack that setup repair
+# wins back; repaired apart, hold was left 11.7 to 37.1 ps short at 11 to 18 ends (runs 20, 21).
+allow_delay_cells 1
 repair_timing -hold_margin $hold_margin
+allow_delay_cells 0
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -413,7 +481,15 @@ foreach corner $corners {
 set core_mean [mean_latency $core_registers]
 set core_times [lmap pin $core_registers { latency $pin }]
 set gate_times [lmap pin $gate_pins { latency $pin }]
-set macro_pins [concat {*}[lmap buffer $macro_buffers { load_pins [[$buffer findITerm Y] getNet] }]]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+            lappend macro_pins [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
 set macro_times [lmap pin $macro_pins { latency $pin }]
 set slew 0.0
 foreach pin [concat $core_registers $axi_registers $macro_pins] {

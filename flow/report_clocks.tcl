@@ -43,6 +43,7 @@ proc summary {label pins {reference ""}} {
 # CLOCK PINS
 set blocks {}
 set root_gates {}
+set macro_gates {}
 set leaf_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -52,6 +53,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
         if {[regexp {(^|\.)u_\w*gate\.u_icg$} $name]} {
             lappend root_gates $pin
+        } elseif {[regexp $macro_gate_pattern $name]} {
+            lappend macro_gates $pin
         } else {
             lappend leaf_gates $pin
         }
@@ -80,6 +83,9 @@ set core_mean [summary "clk registers" [dict get $registers clk]]
 summary "axi_clk registers" [dict get $registers axi_clk] $core_mean
 summary "macros" $macros $core_mean
 summary "root clock gates" $root_gates
+if {[llength $macro_gates]} {
+    summary "macro clock gates" $macro_gates
+}
 summary "leaf clock gates" $leaf_gates
 lappend lines "" "First and last count from the clk registers' mean for registers and macros, and from the"
 lappend lines "group's own mean for clock gates. report_clock_skew counts the clock gates too."

@@ -59,6 +59,20 @@ set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
 }
 
+# DELAY CELLS
+# Hold repair may take the kit's delay cells that the settings name, one of the needed delay in
+# place of a chain of buffers. Every other step keeps them out with the other weak cells: taken
+# by the placement stage's repairs they changed its netlist and the tree behind it (run 19).
+proc allow_delay_cells {allowed} {
+    global hold_delay_cells
+    if {![info exists hold_delay_cells] || ![llength $hold_delay_cells]} return
+    if {$allowed} {
+        unset_dont_use $hold_delay_cells
+    } else {
+        set_dont_use $hold_delay_cells
+    }
+}
+
 # Markers in a report of the router's, and the sum of their overflow where they give one.
 proc count_markers {file} {
     set markers 0

@@ -34,7 +34,7 @@ set places_before [cell_places $block]
 # margin too it added 2,306 hold buffers over the whole block, which took the change past its
 # bound on touched cells (3.49% against 3%).
 proc plain_repair {{setup_only 0}} {
-    global block flow_dir routed_hold_margin
+    global block flow_dir routed_hold_margin routed_setup_margin
     foreach inst [$block getInsts] {
         if {[string match FILLER_* [$inst getName]]} {
             odb::dbInst_destroy $inst
@@ -43,7 +43,7 @@ proc plain_repair {{setup_only 0}} {
     set pins_before [net_pins $block]
     global_route -start_incremental
     if {$setup_only} {
-        repair_timing -setup
+        repair_timing -setup -setup_margin $routed_setup_margin
     } else {
         repair_timing -hold_margin $routed_hold_margin
     }
@@ -63,15 +63,16 @@ proc plain_repair {{setup_only 0}} {
     puts "nets routed again after repair: $rerouted"
 }
 
-# Where the layout tool's repair leaves a setup miss, one round of OpenROAD's repair_timing
-# follows it on the parasitics extracted again.
-if {$setup_before < 0 || $hold_before < $routed_hold_floor} {
+# Where a path misses the routed setup margin, or hold is under the late change's floor, the
+# repair runs; where the layout tool's repair leaves setup under the margin, one round of
+# OpenROAD's repair_timing follows it on the parasitics extracted again.
+if {$setup_before < $routed_setup_margin || $hold_before < $eco_hold_floor} {
     if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
         source $::env(ROUTED_REPAIR_HOOK)
         read_extracted 2_repair_hook
         set setup_hook [sta::worst_slack -max -corner SS]
         puts [format "setup at SS after the routed repair, extracted: WNS %.1f ps" $setup_hook]
-        if {$setup_hook < 0} {
+        if {$setup_hook < $routed_setup_margin} {
             plain_repair 1
         }
     } else {
