@@ -221,15 +221,30 @@ def limit(arguments):
     line = (f"{verdict} idle-power: idle {idle_cells * 1e3:.2f} mW is {ratio * 100:.1f}% of full load "
             f"{load_cells * 1e3:.2f} mW (limit {arguments.limit:g}%), standard cells at TT; macros apart, "
             f"{idle['Macro'][3] * 1e3:.1f} and {load['Macro'][3] * 1e3:.1f} mW")
+    # The block's idle power counts the macros' Liberty power beside the standard cells; the
+    # specification's fixed macro estimates are not in these reports. The macro clock gates are
+    # checked here: their macros' idle power stays under its target.
+    lines = [line]
+    if arguments.macro_limit_mw is not None:
+        macro_idle = idle["Macro"][3] * 1e3
+        macro_verdict = "PASS" if macro_idle < arguments.macro_limit_mw else "FAIL"
+        lines.append(f"{macro_verdict} idle-power: macros {macro_idle:.2f} mW at idle (target under "
+                     f"{arguments.macro_limit_mw:g} mW); block at idle {(idle_cells * 1e3) + macro_idle:.2f} mW "
+                     f"with the macros' Liberty power, {(load_cells + load['Macro'][3]) * 1e3:.2f} mW at full load")
+        if macro_verdict == "FAIL":
+            verdict = "FAIL"
     with open(arguments.report, "w") as report:
-        report.write("run        standard cells  sequential  combinational  clock  leakage  macros (mW)\n")
+        report.write("run        standard cells  sequential  combinational  clock  leakage  macros  block (mW)\n")
         for name, groups in (("idle", idle), ("full load", load)):
             leakage = sum(groups[group][2] for group in ("Sequential", "Combinational", "Clock"))
             report.write(f"{name:9s}  {standard_cells(groups) * 1e3:14.2f}  {groups['Sequential'][3] * 1e3:10.2f}  "
                          f"{groups['Combinational'][3] * 1e3:13.2f}  {groups['Clock'][3] * 1e3:5.2f}  "
-                         f"{leakage * 1e3:7.2f}  {groups['Macro'][3] * 1e3:6.2f}\n")
-        report.write(line + "\n")
-    print(line)
+                         f"{leakage * 1e3:7.2f}  {groups['Macro'][3] * 1e3:6.2f}  "
+                         f"{(standard_cells(groups) + groups['Macro'][3]) * 1e3:10.2f}\n")
+        for text in lines:
+            report.write(text + "\n")
+    for text in lines:
+        print(text)
     if verdict == "FAIL":
         sys.exit(1)
 
@@ -250,6 +265,7 @@ def main():
     check.add_argument("--load", required=True, help="power report of the full-load run")
     check.add_argument("--limit", type=float, required=True, help="percent")
     check.add_argument("--report", required=True)
+    check.add_argument("--macro-limit-mw", type=float, help="the macros' idle power stays under this")
     arguments = parser.parse_args()
     if arguments.command == "activity":
         activity(arguments)

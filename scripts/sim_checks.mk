@@ -7,8 +7,10 @@ CHECKS_FLOW_DIR ?= $(BUILD)/flow
 CHECK_THREADS ?= 4
 CHECK_DESIGN ?= design.json
 
-# The specification's limit on idle standard-cell power, in percent of full load.
+# The specification's limit on idle standard-cell power, in percent of full load, and the target
+# of the macros' idle power with their clock gates (release 1.2).
 IDLE_LIMIT_PERCENT ?= 15
+IDLE_MACRO_LIMIT_MW ?= 5
 
 CELL_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_KIT_FILES = $(wildcard $(CELL_KIT)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_KIT)/empty.v
@@ -85,7 +87,7 @@ $(CHECKS_DIR)/power/%_power.txt: $(CHECKS_DIR)/power/%.saif $(POWER_INPUTS)
 
 idle-power: $(CHECKS_DIR)/power/idle_power.txt $(CHECKS_DIR)/power/workload_power.txt
 	@python3 scripts/idle_power.py limit --idle $(word 1,$^) --load $(word 2,$^) --limit $(IDLE_LIMIT_PERCENT) \
-	    --report $(CHECKS_DIR)/power/report.txt
+	    --macro-limit-mw $(IDLE_MACRO_LIMIT_MW) --report $(CHECKS_DIR)/power/report.txt
 
 # The workload's activity stands in for the idle run's.
 $(CHECKS_DIR)/cases/idle_power_swapped/idle_power.txt: $(CHECKS_DIR)/power/workload.saif $(POWER_INPUTS)
@@ -93,4 +95,4 @@ $(CHECKS_DIR)/cases/idle_power_swapped/idle_power.txt: $(CHECKS_DIR)/power/workl
 
 idle-power-swapped: $(CHECKS_DIR)/cases/idle_power_swapped/idle_power.txt $(CHECKS_DIR)/power/workload_power.txt
 	@python3 scripts/idle_power.py limit --idle $(word 1,$^) --load $(word 2,$^) --limit $(IDLE_LIMIT_PERCENT) \
-	    --report $(CHECKS_DIR)/cases/idle_power_swapped/report.txt
+	    --macro-limit-mw $(IDLE_MACRO_LIMIT_MW) --report $(CHECKS_DIR)/cases/idle_power_swapped/report.txt
