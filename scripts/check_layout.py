@@ -15,6 +15,8 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SPREAD_GROUPS = ("clk registers", "axi_clk registers", "macros")
 GROUPS = SPREAD_GROUPS + ("root clock gates", "leaf clock gates")
+# Reported where the layout has them (release 1.2 on): the gates of the macro clock pins.
+OPTIONAL_GROUPS = ("macro clock gates",)
 NUMBER = r"(-?\d+\.\d+)"
 
 
@@ -226,7 +228,7 @@ def read_clock_report(path, corner, mode):
         if re.match(r"^\s+pins\s+mean\s+first\s+last\s+slew\s+worst slew at$", line):
             columns = True
             continue
-        match = re.match(rf"^({'|'.join(GROUPS)})\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)$", line)
+        match = re.match(rf"^({'|'.join(GROUPS + OPTIONAL_GROUPS)})\s+(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+(\S+)$", line)
         if match:
             label = match.group(1)
             if label in groups:
@@ -316,7 +318,7 @@ def check_clocks(report, reports_dir, settings, period):
                 broken.append((name, str(error)))
                 report.line(f"{corner:<7}{mode:<7}no figures: {error}")
                 continue
-            for label in GROUPS:
+            for label in GROUPS + tuple(label for label in OPTIONAL_GROUPS if label in groups):
                 group = groups[label]
                 edges = f"{group['first']:>8.1f}{group['last']:>8.1f}" if label in SPREAD_GROUPS else " " * 16
                 report.line(f"{corner:<7}{mode:<7}{label:<19}{group['pins']:>6}{group['mean']:>8.1f}{edges}"
