@@ -236,6 +236,85 @@ if {[llength $hold_buffers]} {
 }
 puts "hold buffers of the last fixes: [llength $hold_buffers]"
 
+# RESET BYPASS
+# Synthesis mapped the core reset synchronizer's test-mode bypass, reset_n = test_mode ? rst_n :
+# stage2, into one OA222 with the consensus term (rst_n or stage2) beside (not test_mode or
+# rst_n) and (test_mode or stage2). The term changes no value, but through it the reset pin
+# reaches every register behind the synchronizer whatever test_mode holds, and sign-off's reset
+# crossing check failed on run 27. An OA222 whose third pair repeats one net of each of the other
+# two pairs, while their other nets come from one net with opposite polarity, loses that pair and
+# becomes the OA22 of the first two, in its place; its nets are routed again.
+proc net_source {net} {
+    # The net that a chain of buffers and inverters starts from, and the parity of inversions.
+    set parity 0
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)} $master]} break
+        if {[string match INV* $master]} { set parity [expr {!$parity}] }
+        set net [[$driver findITerm A] getNet]
+    }
+    list $net $parity
+}
+set bypass_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^OA222x2_ASAP7_75t_(R|L|SL)$} $master -> vt]} continue
+    set net {}
+    foreach pin {A1 A2 B1 B2 C1 C2} {
+        dict set net $pin [[$inst findITerm $pin] getNet]
+    }
+    set found 0
+    foreach {a other_a} {A1 A2 A2 A1} {
+        foreach {b other_b} {B1 B2 B2 B1} {
+            set pair [lsort [list [dict get $net C1] [dict get $net C2]]]
+            if {$pair ne [lsort [list [dict get $net $a] [dict get $net $b]]]} continue
+            lassign [net_source [dict get $net $other_a]] root_a parity_a
+            lassign [net_source [dict get $net $other_b]] root_b parity_b
+            if {$root_a eq $root_b && $parity_a != $parity_b} { set found 1 }
+        }
+    }
+    if {$found} { lappend bypass_cells [list $inst $vt] }
+}
+if {[llength $bypass_cells]} {
+    global_route -start_incremental
+    foreach cell $bypass_cells {
+        lassign $cell inst vt
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [$iterm getNet] }
+        }
+        # The two cells have different pins, so the OA22 is a new instance of the same name and place.
+        set name [$inst getName]
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        set keep {}
+        foreach pin {A1 A2 B1 B2 Y} {
+            dict set keep $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_$vt] $name]
+        dict for {pin net} $keep {
+            [$inst findITerm $pin] connect $net
+        }
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "reset bypass $name: OA222 to OA22, its consensus pair taken off"
+    }
+    global_route -end_incremental
+    file delete $flow_dir/reports/bypass_route_drc.rpt
+    detailed_route -output_drc $flow_dir/reports/bypass_route_drc.rpt -verbose 1
+}
+puts "reset bypass cells mended: [llength $bypass_cells]"
+
 # THRESHOLD VOLTAGE
 # An SLVT cell goes to LVT where its paths keep vt_swap_setup_margin of setup at SS, the cells with
 # the most slack first, each swap timed and taken back where a path of the cell falls under the
