@@ -17,7 +17,9 @@ EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT, \
     $(foreach group,AO OA SIMPLE,$(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
     $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
     $(EQUIVALENCE_LIB_DIR)/fakeram_256x64.lib $(EQUIVALENCE_LIB_DIR)/fakeregfile_64x64.lib
+# The RTL instantiates clock gates (SEQ) and the macro gates' clock buffers (INVBUF).
 REFERENCE_LIBS = $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(EQUIVALENCE_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
     $(EQUIVALENCE_LIB_DIR)/fakeram_256x64.lib $(EQUIVALENCE_LIB_DIR)/fakeregfile_64x64.lib
 
 # NETLIST OF A LAYOUT STAGE
