@@ -8,7 +8,9 @@ to 17, and our own reading during the specification added case 18. The
 late change to the APT replacement rule got the same review before its
 patch, against the requirements and the specification, which added cases
 19 to 24. The project's clock check on the late change's layout added case
-25. Each
+25. The plan of release 1.2 (power recovery) got the same review before
+its work, against the requirements, the RTL, the macro views and the
+testbench, which added cases 26 to 33. Each
 row gives the failing case, its severity, the change to the plan and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=...``) in the top-level testbench.
@@ -237,3 +239,86 @@ test or run that covers it. Bench runs are named by their plusargs
        past 60 um.
      - ``make eco-check-layout`` on ECO attempt 6: registers -19.9 / +40.7
        ps about the mean and 46.3 ps of slew at SS; it failed on attempt 5.
+   * - 26
+     - A macro gate enabled by a registered copy of a port valid would be
+       one cycle late and lose the first access after idle: an AGU check
+       would compare a stale word and could forward it, and the first
+       accepted probe would not write its address.
+     - serious
+     - Each gate takes its pin's own enable of the same cycle. The two
+       write pins whose enables come too late for a gate take a register
+       of the same cycle that is high whenever the pin is used: the offer
+       of a probe to the bank (``probe_req_valid`` with its pipe) for the
+       address macro, and the registered response for the data macro.
+       No gate takes a registered copy of a port valid.
+     - ``test=review``: one allocation after 12 idle cycles is probed in
+       cycle 7, its response written and its AGU check forwarded at edge
+       2, on pipe 0. The locked bench has this case on pipe 0 only; pipes
+       1 to 3 reach the same RTL through their own bank instances, which
+       the bench does not exercise after idle (listed in the README).
+       ``test=idle`` and the random runs pass on the gated design.
+   * - 27
+     - Enable timing was underestimated: the gating cell's enable needs
+       its setup against the gate's clock, about 80 ps ahead of the macro
+       pin at SS, and the value-buffer data write and the late
+       ``probe_req_ready`` would miss it.
+     - serious
+     - Enables budgeted by pin from release 1.1's slack at the macro; the
+       two write pins with 9 to 35 ps take register-fed enables from the
+       start. The port-fed read enables (AGU valid, flush) had their 1.1
+       slack taken by hold buffers that only the macro pin needs; the
+       gate's branch of the net stays before them.
+     - ``make macro-gates``: placed and routed setup and hold of every
+       gate's enable, listed by pin (Lepus-LAP Runs, release 1.2).
+   * - 28
+     - The group gates' ICGx1 cannot drive a 25 fF macro clock pin within
+       the slew targets.
+     - serious
+     - ``lap_macro_gate``: ICGx2 and a BUFx12f for the pin. The tree
+       builder counts the time behind the gate and buffer, so the macro
+       pin is balanced; a buffer beside each gate's clock pin keeps a lone
+       gate in a pin channel off a long leaf net (67.9 ps of slew on run
+       18 without it).
+     - ``make finish`` clock reports: macros and macro clock gates
+       reported apart, at SS, TT and FF (Lepus-LAP Runs, release 1.2).
+   * - 29
+     - The saving was overstated by counting distinct banks; each APT
+       update is a read-modify-write.
+     - serious
+     - The enables' duty counted from sign-off's workload activity before
+       the change, and the standard-cell recovery kept in the job.
+     - ``make power-split`` on release 1.1 (Lepus-LAP Runs, release 1.2:
+       where the power goes) and on the new layout.
+   * - 30
+     - The white-box bench watches every ICGx1 and expects the twelve
+       group gates; 42 more would fail its idle, workload and open runs.
+     - serious
+     - The macro gates are ICGx2; the group gates stay ICGx1.
+     - ``make function``: the extra bench passes unchanged, with the twelve
+       group gates watched.
+   * - 31
+     - A threshold swap of clock cells would move the register window.
+     - minor
+     - The swap of the repair stage leaves every cell on a clock net.
+     - The repair stage's log counts the swapped cells; the clock reports
+       of the final layout.
+   * - 32
+     - An early macro clock for hold also moves the gate earlier, which
+       costs the port-fed value-buffer and checkpoint inputs setup.
+     - minor
+     - No macro clock was moved early: the hold buffers came under their
+       target with delay cells and shorter margins, and the port-fed pins
+       keep their balanced clocks.
+     - The hold-buffer count by endpoint class (``make hold-buffers``).
+   * - 33
+     - Gates beside the APT macros would take the free area that the pin
+       channels keep for the late change.
+     - minor
+     - The gates and their buffers stand at the clock pins, on the macro
+       edge of each channel, in the channel's group, since the legalizer
+       keeps other cells out of a channel's region. Open: this does not
+       keep the free area apart.
+     - ECO attempt 8 on run 27 closed (1.45% of cells changed, setup +6.3
+       ps at sign-off), but ECO attempts 9 to 11, on runs 30 and 31 with
+       more hold fixes, failed where the patch meets the gates in the APT
+       2-3 channel (Lepus-LAP Runs, release 1.2).
