@@ -73,10 +73,18 @@ strap under a pad. That is 8 points on each of the two straps under a pad,
    =============================================  ======================  =========================
 
 The counted power is pessimistic. Sign-off's macro figure is the macros'
-Liberty internal power (136.6 mW) plus the specification's estimates of
+Liberty power (136.6 mW in run 5) plus the specification's estimates of
 3.0 mW per 256x64 and 2.0 mW per 64x64 macro (90 mW). The estimates alone
 would give 142 mW, so the grid carries about twice the load that we
 expect.
+
+From release 1.2 the macro clock pins are gated, and sign-off counts
+226.2 mW on the closed design of run 27 and 226.6 mW on the late change (ECO attempt 8),
+against 279.5 and 279.9 mW in release 1.1: 85.6 mW of macro Liberty power
+(79.2 mW of it at the clock pins), the 90 mW of estimates and 50.6 mW of
+standard cells (Lepus-LAP Runs, release 1.2). The grid, the bumps and the
+drop limit are unchanged; the drop was not measured on these databases yet. At idle the macros draw their leakage alone, 4.25 mW, and the
+block 8.52 mW with the standard cells (``make idle-power``).
 
 The 3% belongs to the block alone. The block is flat, so no lower level
 shares it, and the chip's grid above the bumps is outside it. The parent
@@ -101,31 +109,36 @@ two pins adds straight to the skew of those paths. The block's
 constraints declare ``axi_clk`` as generated from the ``clk`` pin at its own
 pin. At the parent the divider's output takes that role.
 
-The 33 macros hang on the register tree of ``clk``. The ``axi_clk`` tree is
-balanced to the ``clk`` registers' mean arrival. The tree is held to the
-targets of the Lepus-LAP Specification, section Clock tree targets. The
-figures below are the flow's own, with extracted parasitics, on the run 17
-layout, which has the placement and clock tree of run 8.
+The 33 macros hang on the register tree of ``clk``, from release 1.2 on each of their 42 clock
+pins through a gate of its own (``lap_macro_gate``: an ICGx2 and a BUFx12f for the pin, with a
+buffer in front of the gate's clock pin), which the tree builder balances at the macro pin. The
+``axi_clk`` tree is balanced to the ``clk`` registers' mean arrival. The tree is held to the
+targets of the Lepus-LAP Specification, section Clock tree targets. The figures below are the
+flow's own, with extracted parasitics, on the run 27 layout of the release 1.2 work.
 
-.. table:: Clock pins inside the block, run 17, func mode (ps)
+.. table:: Clock pins inside the block, run 27, func mode (ps)
 
    ==================================================  ===========  ===========  ===========
    Figure                                              SS           TT           FF
    ==================================================  ===========  ===========  ===========
-   insertion, mean arrival at the ``clk`` registers    418.4        313.4        253.7
+   insertion, mean arrival at the ``clk`` registers    397.2        297.0        240.4
    insertion target                                    475          350          280
-   ``clk`` registers, first and last about the mean    -20.6/+40.7  -13.7/+35.4  -10.9/+32.2
-   ``axi_clk`` registers, mean arrival                 431.2        315.8        248.3
-   macro clock pins, first and last about that mean    -18.1/+16.5  -12.8/+12.7  -9.7/+13.1
+   ``clk`` registers, first and last about the mean    -18.2/+24.2  -16.6/+18.2  -15.1/+18.1
+   ``axi_clk`` registers, first and last about it      +10.7/+16.2  +2.7/+8.4    -4.3/+1.6
+   macro clock pins, first and last about that mean    -5.5/+12.7   -6.9/+10.5   -8.4/+9.3
    window about the mean (target)                      +-41.7       +-41.7       +-41.7
-   worst clock-pin slew at registers and macros        45.9         40.8         38.8
-   worst clock-pin slew at the leaf clock gates        51.1         42.3         38.9
+   worst clock-pin slew at registers and macros        45.7         38.6         35.5
+   worst clock-pin slew at the macro clock gates       18.2         12.9         10.6
+   worst clock-pin slew at the leaf clock gates        59.8         48.8         44.4
    slew target                                         65           55           50
    ==================================================  ===========  ===========  ===========
 
-Run 17 meets the insertion, window and slew targets. It differs from run 16 of release 1.0 in
-one leaf clock gate (``clockgate$_2130``), which the repair stage moved to a tree net beside it
-(Lepus-LAP Runs, run 17).
+Run 27 meets the insertion, window and slew targets, with the latest register 17.5 ps inside
+the window at SS (Lepus-LAP Runs, release 1.2). A macro clock pin sees an edge only in a cycle
+in which the macro reads or writes: its gate takes the pin's own enable (``ce_in``, ``ren_in``
+or ``wen_in``), and the value-buffer write pins take a register of the same cycle that is high
+whenever the pin is used (the offer of a probe to the bank, the registered response). In scan
+shift ``scan_en`` opens every gate.
 
 The late change keeps the tree and adds, for each channel's three threshold register copies,
 a clock buffer beside a net of the ungated tree and, where the copies lie more than 60 um away,
@@ -254,11 +267,11 @@ the clock port's driving cell into every arc. One corner to a session keeps
 the fast model from taking the slow corner's clock-to-output, which would
 hide hold misses at the parent.
 
-The views in ``views/`` come from the closed database of the flow, the run 17 layout. The late
+The views in ``views/`` come from the closed database of the flow, the run 27 layout of the release 1.2 work. The late
 change's stage builds its ECO database from that one (``build/eco/flow``), and its views are
 written by the same rules pointed at it (``make eco-views``, a part of ``make views``: ``VIEWS_SOURCE`` and
 ``VIEWS_DIR`` set, with the root's constraints, which no patch changes) into ``build/eco/views``; its LEF and Liberty
-are committed in ``views/eco/``, from ECO attempt 7. The late change's LEF equals the closed
+are committed in ``views/eco/``, from ECO attempt 8. The late change's LEF equals the closed
 one; its Liberty differs in the timing of the paths that it changed. Each configuration's
 sign-off compares its committed LEF and Liberty with those just built, and holds the Liberty
 figures to 1%.
@@ -273,40 +286,40 @@ that table gave as 20.3 and 40.4 ps and which the models hold at 0.9 and -2.9 ps
 figure that falls from SS to FF, as every other row does); the 1.0 table's source was not
 kept, so the two readings cannot be set side by side further.
 
-.. table:: Liberty figures of the run 17 views (ps), at 20 ps clock and data transitions and 5 fF
+.. table:: Liberty figures of the run 27 views (ps), at 20 ps clock and data transitions and 5 fF
 
    ==========================================  ==============  ==============  ==============
    Figure                                      SS              TT              FF
    ==========================================  ==============  ==============  ==============
-   ``clk`` tree path, least to most            358.4 to 477.6  275.7 to 361.8  226.5 to 295.9
-   minimum ``clk`` period                      832.4           765.0           738.9
-   clock to output, ``probe_req_*``            530.3 to 748.3  397.3 to 529.3  320.3 to 406.4
-   clock to output, ``fwd_*``                  531.9 to 701.4  393.0 to 511.3  310.4 to 412.9
-   clock to output, ``s_axi_*`` (``axi_clk``)  533.7 to 753.4  388.2 to 530.0  302.2 to 409.1
-   worst setup, ``clk`` inputs but ``scan_*``  18.4            1.1             -4.1
-   worst hold, ``clk`` inputs but ``scan_*``   353.8           270.6           221.0
-   worst setup, ``scan_*`` inputs              261.9           195.5           160.5
-   worst hold, ``scan_*`` inputs               326.8           245.8           203.0
-   worst setup, ``s_axi_*`` inputs             293.6           178.8           120.9
-   worst hold, ``s_axi_*`` inputs              323.4           244.3           196.2
+   ``clk`` tree path, least to most            339.6 to 436.4  257.3 to 323.9  209.7 to 268.7
+   minimum ``clk`` period                      830.2           765.9           732.6
+   clock to output, ``probe_req_*``            536.4 to 670.2  396.6 to 478.4  316.0 to 370.2
+   clock to output, ``fwd_*``                  536.2 to 668.4  390.8 to 482.3  306.9 to 378.9
+   clock to output, ``s_axi_*`` (``axi_clk``)  554.9 to 823.7  400.8 to 582.4  310.3 to 444.8
+   worst setup, ``clk`` inputs but ``scan_*``  58.2            30.5            28.3
+   worst hold, ``clk`` inputs but ``scan_*``   314.8           237.2           206.3
+   worst setup, ``scan_*`` inputs              288.0           199.6           151.9
+   worst hold, ``scan_*`` inputs               258.5           195.1           160.3
+   worst setup, ``s_axi_*`` inputs             340.3           216.7           149.1
+   worst hold, ``s_axi_*`` inputs              319.2           244.8           199.2
    ==========================================  ==============  ==============  ==============
 
-.. table:: Liberty figures of the ECO attempt 7 views (ps), at 20 ps clock and data transitions and 5 fF
+.. table:: Liberty figures of the ECO attempt 8 views (ps), at 20 ps clock and data transitions and 5 fF
 
    ==========================================  ==============  ==============  ==============
    Figure                                      SS              TT              FF
    ==========================================  ==============  ==============  ==============
-   ``clk`` tree path, least to most            357.7 to 476.9  275.1 to 363.9  225.8 to 300.2
-   minimum ``clk`` period                      831.2           770.4           747.0
-   clock to output, ``probe_req_*``            529.6 to 745.2  396.7 to 527.5  319.8 to 412.9
-   clock to output, ``fwd_*``                  531.7 to 698.9  392.3 to 511.3  309.9 to 412.9
-   clock to output, ``s_axi_*`` (``axi_clk``)  534.1 to 764.0  388.4 to 536.9  302.4 to 407.3
-   worst setup, ``clk`` inputs but ``scan_*``  20.1            1.4             -4.1
-   worst hold, ``clk`` inputs but ``scan_*``   353.9           270.6           220.9
-   worst setup, ``scan_*`` inputs              262.1           195.7           160.7
-   worst hold, ``scan_*`` inputs               327.1           245.9           202.8
-   worst setup, ``s_axi_*`` inputs             298.6           182.2           122.0
-   worst hold, ``s_axi_*`` inputs              323.9           244.6           196.4
+   ``clk`` tree path, least to most            339.5 to 436.3  257.6 to 323.8  209.9 to 267.9
+   minimum ``clk`` period                      828.8           767.2           736.0
+   clock to output, ``probe_req_*``            536.5 to 670.9  396.7 to 478.8  316.1 to 370.4
+   clock to output, ``fwd_*``                  536.1 to 668.1  390.7 to 482.1  306.8 to 378.7
+   clock to output, ``s_axi_*`` (``axi_clk``)  554.8 to 827.2  400.8 to 584.9  310.3 to 447.0
+   worst setup, ``clk`` inputs but ``scan_*``  58.7            30.2            28.1
+   worst hold, ``clk`` inputs but ``scan_*``   316.4           238.1           206.2
+   worst setup, ``scan_*`` inputs              291.1           201.5           152.7
+   worst hold, ``scan_*`` inputs               257.1           194.2           160.1
+   worst setup, ``s_axi_*`` inputs             343.0           218.7           150.6
+   worst hold, ``s_axi_*`` inputs              319.1           244.8           199.2
    ==========================================  ==============  ==============  ==============
 
 Every figure is taken at the clock pin and includes the block's
@@ -346,6 +359,14 @@ Sign-off status
 
 Signed off
 ~~~~~~~~~~
+
+The release 1.2 work on main (run 27 and ECO attempt 8) is not signed off as a whole yet. In
+runs of single checks it passed sign-off's size, placement, slack, power and routing checks
+(setup +8.3 ps, hold +0.7 ps, 226.2 mW on the closed design; setup +6.3 ps, hold +4.8 ps,
+226.6 mW and 1.45% of cells changed on the late change, whose frozen check passed), and the
+closed design its structure, crossings and equivalence checks. Its hold at sign-off misses
+release 1.2's +2 ps; the README says what stands before the release. The views in ``views/``
+are this work's; the release 1.1 figures below stay those of its views at commit 6ff752b.
 
 Release 1.1 is one ``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of commit
 6ff752b (runs/release/1.1/). The closed layout is run 17 of the Lepus-LAP Runs: its release run

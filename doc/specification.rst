@@ -55,7 +55,8 @@ Units
      - AXI4-Lite slave and registers, in ``axi_clk``
 
 SRAMs are reached only through ``lap_sram_256x64`` and
-``lap_sram_64x64_1r1w``, and clock gates only through ``lap_clock_gate``.
+``lap_sram_64x64_1r1w``, and clock gates only through ``lap_clock_gate``
+and, at the macro clock pins, ``lap_macro_gate``.
 
 Parameters
 ----------
@@ -465,6 +466,19 @@ Reset then clears every register and the walk reaches every macro. The
 counters' events are registered on the free clock, so their gate is enabled
 by those registers alone.
 
+From release 1.2 on, each of the 42 macro clock pins has a gate of its own
+(``lap_macro_gate``, an ``ICGx2`` and a ``BUFx12f`` for the pin, with
+``scan_en`` as test enable), on the free clock. A gate takes its pin's own
+enable of the same cycle: ``ce_in`` of a 256x64 macro, ``ren_in`` for
+``rclk``, ``wen_in`` for ``wclk``. The value-buffer write pins take a
+register of the same cycle that is high whenever the pin is used, since
+their enables come behind the late ``probe_req_ready`` and the row decode:
+the offer of a probe to the bank (``probe_req_valid`` with its pipe) for
+the address macro, and the registered response for the data macro. A
+macro then sees an edge only in a cycle in which it may read or write, the
+first access after idle included, and none at idle. The gates' enables are
+budgeted by pin (Lepus-LAP Design Review, cases 26 and 27).
+
 A same-cycle port valid cannot drive a root gate. The root gates sit about
 130 ps down the tree at SS, while the inputs arrive 415 ps after the mean
 clock arrival at the registers, about 415 ps later still, which leaves no
@@ -559,8 +573,9 @@ the difference between the flow's extraction and sign-off's (sign-off read
 52.5 ps where the flow read 50.7 ps in run 5), and scale SS and FF by the
 ratios of run 5 (1.19 and 0.91).
 
-The tree is built in this order: a buffer beside the clock pins of each
-macro, the root clock gates at the middle of the registers on one buffer of
+The tree is built in this order: each macro gate with its buffer at its
+macro clock pin and a buffer in front of the gate's clock pin (a buffer
+beside the pins of a macro without gates), the root clock gates at the middle of the registers on one buffer of
 their own, each leaf clock gate from synthesis at the middle of the
 registers that it clocks, where registers that span over 40 um (width plus
 height) are split in halves until each group fits and each group gets a

@@ -211,6 +211,34 @@ The check on this testbench gives:
 
 The bars are 85% and 70%. Only the first row counts at a release.
 
+Release 1.2 adds the macro clock gates to the RTL and keeps this testbench as it
+stands (it is locked for the job). The mutant set follows the design, so its
+numbers changed. On the release 1.2 RTL the sign-off bench catches 29 of 30
+(96.7%) and 19 of 20 control mutants (95%), with lines and branches at 100%.
+Two survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - No.
+     - Change
+     - Outcome
+   * - 21
+     - ``apt[0].u_bank.reset_n`` stuck at 1 in the reset of the oldest
+       pointer, in the logic of APT bank 7's ``oldest``
+     - the case of release 1.1's mutant 20, argued equivalent below
+   * - 95
+     - ``write_entry`` stuck at 1 in ``walk_active | write_entry``, in the
+       logic of ``apt[0].u_bank.sram_enable``
+     - survives: the macro reads in cycles where nothing reads its output,
+       and its gate opens in them; no port sees it
+
+Mutant 95 changes only power and the read word that no one reads. It would
+raise the macros' idle power by one clock pin (about 3.2 mW, over the 5 mW
+target of ``make idle-power``), but that check was not run on the mutant, and
+the locked bench cannot take a new test; it stays listed in the README.
+
 No port can see mutants 13 and 30, for the reason given under Root clock
 gates: the lane clock runs on, and every lane register reloads its own
 value. Only the white-box bench catches them.
