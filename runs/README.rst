@@ -8,7 +8,7 @@ taps, fill and decaps; from run 5 on, utilization is that of the final
 layout, taps and macros included. Runs 6 to 15 were built from working
 trees between commits 7b1ccfa and 7440ecf, each differing from the one
 before as its record says; run 16 is the flow of release 1.0 and run 17
-that of release 1.1. Hold buffers count
+that of release 1.1; run 30 is the flow of release 1.2. Hold buffers count
 those of the tree, route and repair stages. Records of the runs that decided
 something follow the table. ECO rows are layouts of the late change on a
 routed database; their cells are those that the patch added, and the
@@ -193,6 +193,116 @@ utilization and hold buffers stay those of the database under them.
      - 114,220
      - 69.1%
      - 8,478
+   * - 18
+     - working tree before 0075082
+     - GDS, sign-off power and slack
+     - +0.7 extracted
+     - 0
+     - +5.1 extracted
+     - 13,864 over the reserve
+     - 0
+     - 
+     - 
+     - 12,238
+   * - 19
+     - working tree before 0075082
+     - GDS
+     - -8.9 extracted
+     - -30.7
+     - +0.9 extracted
+     - 14,874 over the reserve
+     - 0
+     - 
+     - 
+     - 8,340
+   * - 20
+     - working tree before 0075082
+     - global route (stopped)
+     - -158.3 global routes
+     - -14,214
+     - -111.1 global routes
+     - 15,022 over the reserve
+     - 
+     - 
+     - 
+     - 
+   * - 21
+     - working tree before 0075082
+     - GDS
+     - -3.9 extracted
+     - -42.7
+     - +0.4 extracted
+     - 
+     - 0
+     - 
+     - 
+     - 4,549
+   * - 22 to 26
+     - working trees before 0075082
+     - repair stage and tree variants of runs 18 and 21 (Lepus-LAP Runs, release 1.2)
+     - -31.5 to +3.6 extracted
+     - 
+     - -1.7 to +5.6 extracted
+     - 
+     - 0
+     - 
+     - 
+     - 4,477 to 12,338
+   * - 27
+     - 0b123a7
+     - GDS, record run
+     - +3.0 extracted
+     - 0
+     - +5.1 extracted
+     - 15,622 over the reserve
+     - 0
+     - 110,299
+     - 68.5%
+     - 5,580
+   * - 31
+     - working tree after 48ae22c
+     - GDS
+     - +2.3 extracted
+     - 0
+     - +7.0 extracted
+     - 
+     - 0
+     - 
+     - 
+     - 5,580 and 2 last fixes
+   * - 28
+     - working tree after 0b123a7
+     - GDS (dropped)
+     - +3.0 extracted
+     - 0
+     - +4.9 extracted
+     - 13,014 over the reserve
+     - 0
+     - 
+     - 
+     - 
+   * - 29
+     - working tree before ff7246a
+     - GDS, repair stage on run 27's routes
+     - +3.0 extracted
+     - 0
+     - +9.1 extracted
+     - 
+     - 0
+     - 
+     - 
+     - 5,594
+   * - 30
+     - ff7246a
+     - GDS, record run of sign-off's slack and power
+     - +3.0 extracted
+     - 0
+     - +9.1 extracted
+     - 15,622 over the reserve
+     - 0
+     - 
+     - 68.5%
+     - 5,594
    * - ECO 1
      - 51da62b
      - late change on run 5, routed
@@ -270,7 +380,50 @@ utilization and hold buffers stay those of the database under them.
      - +1,306 cells
      - 
      - 
-
+   * - ECO 8
+     - b336045
+     - late change on run 27, GDS, record run; frozen placement and tree
+     - +4.2 extracted
+     - 0
+     - +7.0 extracted
+     - 
+     - 0
+     - +1,309 cells
+     - 
+     - 
+   * - ECO 9
+     - ff7246a
+     - late change on run 30, GDS
+     - -113.7 extracted
+     - -659.7
+     - +9.1 extracted
+     - 
+     - 0
+     - +1,309 cells
+     - 
+     - 
+   * - ECO 10
+     - working tree after ff7246a
+     - late change on run 30, repair (failed, 38 shorts)
+     - -118.9 extracted
+     - 
+     - 
+     - 
+     - 38
+     - +1,309 cells
+     - 
+     - 
+   * - ECO 11
+     - working tree after 48ae22c
+     - late change on run 31, patch (stopped, 35 router violations)
+     - 
+     - 
+     - 
+     - 
+     - 35
+     - +1,309 cells
+     - 
+     - 
 
 Records
 -------
@@ -298,6 +451,12 @@ Records
   the closed ECO.
 * ``runs/eco7_on_run17.rst``: ECO attempt 7, the late change laid out
   again on run 17 and held by the frozen check's placement and clock tree.
+* ``runs/power_split_run17.rst``: release 1.2, where the power of release
+  1.1 goes, the macro clock pins' shares of edges and enables, and the hold
+  buffers by endpoint class.
+* ``runs/release12_power.rst``: release 1.2, the macro clock gates, runs 18
+  to 31 for the hold buffers, the tree, the thresholds and the hold margin,
+  the reset bypass, and ECO attempts 8 to 11.
 * ``runs/release/``: the console output of the release runs of both
   configurations, for release 1.0 at its top and for release 1.1 in
   ``runs/release/1.1/`` with the closing lines of its ``make signoff`` run.
