@@ -61,9 +61,9 @@ What stays listed
 * The closed design's hold at sign-off is +0.7 ps on run 27, against release 1.2's +2 ps, at an
   APT macro's data input that the flow timed at +5.1 ps. A routed hold margin of 9 ps took it
   to +6.0 ps (runs 29 and 30), and buffers in front of the two APT macro inputs under 7 ps met
-  it too (run 31), but the late change failed on both (ECO attempts 9 to 11) in the APT 2-3 pin
-  channel, beside the macro gates. After three attempts the flow keeps the 5 ps margin, and the
-  target stays listed with its best figure until the late change has room in that channel.
+  it too (run 31), but the late change failed on both (ECO attempts 9 to 11) at the APT 2-3 pin
+  channel, for a cause not yet found. After three attempts the flow keeps the 5 ps margin, and
+  the target stays listed with its best figure.
 * No release run has been made on run 27 and ECO attempt 8; IR drop, clock slew and port skew
   were not measured on them.
 * The locked bench runs a single access after idle cycles on pipe 0 only; mutant 95 (an APT

@@ -242,10 +242,13 @@ and ``apt[2]``'s ``wd_in[39]`` (6.5 ps), and the flow read hold +7.0 ps. The lat
 on run 31 (ECO attempt 11) left 43, 35 and 35 router violations after three calls of the router;
 the attempt was stopped there and the floor went back to 4 ps.
 
-All three attempts met the closed design's hold, and all three broke the late change where
-its patch meets the macro gates, their two buffers and the hold fixes of the APT 2-3 pin
-channel. The macro gates stand in the channels' groups because the legalizer keeps every other
+All three attempts met the closed design's hold, and all three broke the late change, each
+time at the APT 2-3 pin channel: the patch's route (attempts 8 and 11) or a patch cell's long
+wire (attempts 9 and 10). The cause was not found. The channels are not fuller than in release
+1.1: on run 27 each APT channel's group holds 26.6 to 27.1% of its region's area in cells, six
+of them the two macro gates with their buffers, against 26.4 to 27.2% with two clock buffers on
+run 17. The macro gates stand in the channels' groups because the legalizer keeps every other
 cell out of a channel's region and the pins lie on its edge (Lepus-LAP Design Review, case 33).
 The best pair that closes is run 27 with ECO attempt 8: hold +0.7 ps on the closed design at
-sign-off, +4.8 ps on the late change. Room for the late change in that channel, with the gates
-kept at their pins, is the next attempt.
+sign-off, +4.8 ps on the late change. Finding why the patch fails there on the slightly changed
+databases is the next step.
