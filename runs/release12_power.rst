@@ -229,7 +229,9 @@ The late change on run 30
 ECO attempt 9 laid the late change out on run 30 by the same scripts. The patch routed clean
 at the first call, but its timing started at -111.2 ps of setup (attempt 8 on run 27: -67.0 ps):
 a cell of ``apt[2].u_bank.apt_rule.u_update_read``, an AO32x1 in the APT 2-3 pin channel,
-drove 27.9 fF with 367 ps of slew towards ``apt[2].u_bank.entry_word[45]``. The routed repair,
+drove 27.9 fF with 367 ps of slew towards ``apt[2].u_bank.entry_word[45]``. The cell, at
+(26.2, 97.5) um, and its two loads, at (48.1, 112.0) and (48.2, 108.8) um, stood at the same
+places in attempts 8 and 9, so the difference lies in the route of that net. The routed repair,
 with the closed design's 9 ps hold margin, took setup to -82.5 ps and the repair after it to
 -113.7 ps. Attempt 10 kept the late change's repair at 5 ps of hold: the routed repair ended at
 -118.9 ps and the repair after it left 38 shorts, which extraction refused. The routed hold
