@@ -64,8 +64,10 @@ What stays listed
   it too (run 31), but the late change failed on both (ECO attempts 9 to 11) at the APT 2-3 pin
   channel, for a cause not yet found. After three attempts the flow keeps the 5 ps margin, and
   the target stays listed with its best figure.
-* No release run has been made on run 27 and ECO attempt 8; IR drop, clock slew and port skew
-  were not measured on them.
+* No release run has been made on run 27 and ECO attempt 8. A whole sign-off run of the closed
+  design passed 29 checks (drop 1.48%, clock slew 37.9 ps at TT, port skew 23.4 ps, DRC and LVS
+  clean) and failed ``record`` on one count left from release 1.1 (4,182 excepted endpoints
+  against 4,178 recorded); the late change's whole run was not made.
 * The locked bench runs a single access after idle cycles on pipe 0 only; mutant 95 (an APT
   macro's enable held high) survives it and changes only power.
 * The reset bypass is mended on the routed database by a pattern of the repair stage.
