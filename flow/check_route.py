@@ -13,9 +13,11 @@ FIGURES = {
     "antenna": ("10_route.log", r"^antenna violations after detailed routing: (\d+)$"),
     "repair": ("11_repair.log", r"^router violations after repair: (\d+)$"),
     "repair_antenna": ("11_repair.log", r"^antenna violations after repair: (\d+)$"),
-    "unrouted": ("12_finish.log", r"^nets without wires: (\d+)$"),
-    "setup": ("12_finish.log", r"^setup at SS, extracted: WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps$"),
-    "hold": ("12_finish.log", r"^hold at FF, extracted: WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps$"),
+    "hold_fix": ("12_hold.log", r"^router violations after the hold buffers: (\d+)$"),
+    "hold_fix_antenna": ("12_hold.log", r"^antenna violations after the hold buffers: (\d+)$"),
+    "unrouted": ("13_finish.log", r"^nets without wires: (\d+)$"),
+    "setup": ("13_finish.log", r"^setup at SS, extracted: WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps$"),
+    "hold": ("13_finish.log", r"^hold at FF, extracted: WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps$"),
 }
 
 
@@ -35,7 +37,7 @@ def listed(keys, check):
 
 def main():
     parser = argparse.ArgumentParser(description="routing and slack of the flow's last stages")
-    parser.add_argument("logs", help="folder with the logs of 10_route, 11_repair and 12_finish")
+    parser.add_argument("logs", help="folder with the logs of 10_route, 11_repair, 12_hold and 13_finish")
     parser.add_argument("--pending", default=Path(__file__).resolve().parent.parent / "signoff" / "pending")
     args = parser.parse_args()
 
@@ -59,6 +61,8 @@ def main():
     counts = (("router", "routing", "router violations"), ("antenna", "antenna", "antenna violations"),
               ("repair", "routing", "router violations after repair"),
               ("repair_antenna", "antenna", "antenna violations after repair"),
+              ("hold_fix", "routing", "router violations after the hold buffers"),
+              ("hold_fix_antenna", "antenna", "antenna violations after the hold buffers"),
               ("unrouted", "routing", "nets without wires"))
     for name, check, label in counts:
         if name in figures:

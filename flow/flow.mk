@@ -11,7 +11,7 @@ FLOW_THREADS ?= $(or $(THREADS),8)
 IMAGE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl $(FLOW_SDC) /opt/signoff/sdc.tcl
-FLOW_STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_chains 8_detail_place 9_cts 10_route 11_repair
+FLOW_STAGES = 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_chains 8_detail_place 9_cts 10_route 11_repair 12_hold
 GDS_MERGE ?= klayout -zz
 GDS_ALLOW_EMPTY ?= ^fake
 
@@ -90,6 +90,10 @@ $(FLOW_DIR)/10_route.odb: $(call stamps,flow/10_route.tcl $(FLOW_COMMON) $(FLOW_
 $(FLOW_DIR)/11_repair.odb: $(call stamps,flow/11_repair.tcl $(ROUTED_REPAIR_HOOK) $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb)
 	$(run_stage) && grep -E '^(router|antenna|setup|hold)' $(FLOW_DIR)/logs/11_repair.log
 
+# The last edit: a buffer in front of each input that sign-off would read under the job's hold.
+$(FLOW_DIR)/12_hold.odb: $(call stamps,flow/12_hold.tcl $(FLOW_COMMON) $(FLOW_DIR)/11_repair.odb)
+	$(run_stage) && grep -E '^(hold at|buffer|router|antenna|setup)' $(FLOW_DIR)/logs/12_hold.log
+
 $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_DIR)/$(stage).def: $(FLOW_DIR)/$(stage).odb))
 
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/8_detail_place.odb
@@ -97,12 +101,12 @@ $(FLOW_DIR)/place.def: $(FLOW_DIR)/8_detail_place.odb
 
 # FINISH
 # The final database and DEF under the names that sign-off reads, their GDS and a picture.
-$(FLOW_DIR)/final.odb: $(call stamps,flow/12_finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/11_repair.odb)
-	@mkdir -p $(FLOW_DIR)/logs && echo "stage 12_finish" \
+$(FLOW_DIR)/final.odb: $(call stamps,flow/13_finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/12_hold.odb)
+	@mkdir -p $(FLOW_DIR)/logs && echo "stage 13_finish" \
 	    && { FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
-	         $(PLACE_AND_ROUTE) flow/12_finish.tcl > $(FLOW_DIR)/logs/12_finish.log 2>&1 \
-	         || { tail -20 $(FLOW_DIR)/logs/12_finish.log; exit 1; }; } \
-	    && grep -E '^(nets without|setup|hold)' $(FLOW_DIR)/logs/12_finish.log
+	         $(PLACE_AND_ROUTE) flow/13_finish.tcl > $(FLOW_DIR)/logs/13_finish.log 2>&1 \
+	         || { tail -20 $(FLOW_DIR)/logs/13_finish.log; exit 1; }; } \
+	    && grep -E '^(nets without|setup|hold)' $(FLOW_DIR)/logs/13_finish.log
 
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
 

@@ -1,4 +1,4 @@
-set input 11_repair
+set input 12_hold
 set corners {SS FF}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
