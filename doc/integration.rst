@@ -114,7 +114,7 @@ pins through a gate of its own (``lap_macro_gate``: an ICGx2 and a BUFx12f for t
 buffer in front of the gate's clock pin), which the tree builder balances at the macro pin. The
 ``axi_clk`` tree is balanced to the ``clk`` registers' mean arrival. The tree is held to the
 targets of the Lepus-LAP Specification, section Clock tree targets. The figures below are the
-flow's own, with extracted parasitics, on the run 27 layout of the release 1.2 work.
+flow's own, with extracted parasitics, on the run 32 layout of release 1.2.
 
 .. table:: Clock pins inside the block, run 27, func mode (ps)
 
@@ -267,11 +267,11 @@ the clock port's driving cell into every arc. One corner to a session keeps
 the fast model from taking the slow corner's clock-to-output, which would
 hide hold misses at the parent.
 
-The views in ``views/`` come from the closed database of the flow, the run 27 layout of the release 1.2 work. The late
+The views in ``views/`` come from the closed database of the flow, the run 32 layout of release 1.2. The late
 change's stage builds its ECO database from that one (``build/eco/flow``), and its views are
 written by the same rules pointed at it (``make eco-views``, a part of ``make views``: ``VIEWS_SOURCE`` and
 ``VIEWS_DIR`` set, with the root's constraints, which no patch changes) into ``build/eco/views``; its LEF and Liberty
-are committed in ``views/eco/``, from ECO attempt 8. The late change's LEF equals the closed
+are committed in ``views/eco/``, from ECO attempt 12. The late change's LEF equals the closed
 one; its Liberty differs in the timing of the paths that it changed. Each configuration's
 sign-off compares its committed LEF and Liberty with those just built, and holds the Liberty
 figures to 1%.
@@ -286,7 +286,7 @@ that table gave as 20.3 and 40.4 ps and which the models hold at 0.9 and -2.9 ps
 figure that falls from SS to FF, as every other row does); the 1.0 table's source was not
 kept, so the two readings cannot be set side by side further.
 
-.. table:: Liberty figures of the run 27 views (ps), at 20 ps clock and data transitions and 5 fF
+.. table:: Liberty figures of the run 32 views (ps), at 20 ps clock and data transitions and 5 fF
 
    ==========================================  ==============  ==============  ==============
    Figure                                      SS              TT              FF
@@ -304,22 +304,22 @@ kept, so the two readings cannot be set side by side further.
    worst hold, ``s_axi_*`` inputs              319.2           244.8           199.2
    ==========================================  ==============  ==============  ==============
 
-.. table:: Liberty figures of the ECO attempt 8 views (ps), at 20 ps clock and data transitions and 5 fF
+.. table:: Liberty figures of the ECO attempt 12 views (ps), at 20 ps clock and data transitions and 5 fF
 
    ==========================================  ==============  ==============  ==============
    Figure                                      SS              TT              FF
    ==========================================  ==============  ==============  ==============
-   ``clk`` tree path, least to most            339.5 to 436.3  257.6 to 323.8  209.9 to 267.9
-   minimum ``clk`` period                      828.8           767.2           736.0
-   clock to output, ``probe_req_*``            536.5 to 670.9  396.7 to 478.8  316.1 to 370.4
-   clock to output, ``fwd_*``                  536.1 to 668.1  390.7 to 482.1  306.8 to 378.7
-   clock to output, ``s_axi_*`` (``axi_clk``)  554.8 to 827.2  400.8 to 584.9  310.3 to 447.0
-   worst setup, ``clk`` inputs but ``scan_*``  58.7            30.2            28.1
-   worst hold, ``clk`` inputs but ``scan_*``   316.4           238.1           206.2
-   worst setup, ``scan_*`` inputs              291.1           201.5           152.7
-   worst hold, ``scan_*`` inputs               257.1           194.2           160.1
-   worst setup, ``s_axi_*`` inputs             343.0           218.7           150.6
-   worst hold, ``s_axi_*`` inputs              319.1           244.8           199.2
+   ``clk`` tree path, least to most            339.5 to 436.6  257.3 to 324.1  209.6 to 267.8
+   minimum ``clk`` period                      824.0           760.8           730.0
+   clock to output, ``probe_req_*``            536.3 to 670.8  396.5 to 478.7  315.9 to 370.3
+   clock to output, ``fwd_*``                  535.9 to 668.3  390.6 to 482.0  306.8 to 378.6
+   clock to output, ``s_axi_*`` (``axi_clk``)  554.8 to 828.4  400.7 to 585.5  310.3 to 447.3
+   worst setup, ``clk`` inputs but ``scan_*``  50.8            24.7            13.6
+   worst hold, ``clk`` inputs but ``scan_*``   316.2           238.3           205.4
+   worst setup, ``scan_*`` inputs              285.1           203.3           158.6
+   worst hold, ``scan_*`` inputs               258.9           195.3           160.8
+   worst setup, ``s_axi_*`` inputs             343.5           218.9           150.8
+   worst hold, ``s_axi_*`` inputs              319.2           244.8           199.2
    ==========================================  ==============  ==============  ==============
 
 Every figure is taken at the clock pin and includes the block's

@@ -10,8 +10,8 @@ VIEWS_CORNERS = SS TT FF
 VIEWS_MODES = func shift
 VIEWS_SUPPLY_LAYERS ?= M8 M9
 # The layouts that the committed views come from, named in the Liberty tables.
-VIEWS_RUN = the run 27 views
-VIEWS_ECO_RUN = the ECO attempt 8 views
+VIEWS_RUN = the run 32 views
+VIEWS_ECO_RUN = the ECO attempt 12 views
 VIEWS_LAYOUT = $(VIEWS_SOURCE)/final.odb $(VIEWS_DIR)/source
 VIEWS_COMMON = flow/setup.tcl flow/settings.tcl /opt/signoff/sdc.tcl
 
