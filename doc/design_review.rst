@@ -320,5 +320,9 @@ test or run that covers it. Bench runs are named by their plusargs
        27.1% of their regions in cells on run 27, as in release 1.1.
      - ECO attempt 8 on run 27 closed (1.45% of cells changed, setup +6.3
        ps at sign-off), but ECO attempts 9 to 11, on runs 30 and 31 with
-       more hold fixes, failed at the APT 2-3 channel, for a cause not
-       found yet (Lepus-LAP Runs, release 1.2); this case stays open.
+       more hold fixes, failed at the APT 2-3 channel. Release 1.2's hold
+       stage adds its one buffer away from that channel, and ECO attempt
+       12 on run 32 closed with the patch routed in one call (Lepus-LAP
+       Runs, release 1.2). Why the earlier changes broke the route there
+       was not found: the channel's mouth is at the router's limit for the
+       late change's nets, which the README lists.

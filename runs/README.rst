@@ -8,7 +8,7 @@ taps, fill and decaps; from run 5 on, utilization is that of the final
 layout, taps and macros included. Runs 6 to 15 were built from working
 trees between commits 7b1ccfa and 7440ecf, each differing from the one
 before as its record says; run 16 is the flow of release 1.0 and run 17
-that of release 1.1; run 30 is the flow of release 1.2. Hold buffers count
+that of release 1.1; run 32 is the flow of release 1.2. Hold buffers count
 those of the tree, route and repair stages. Records of the runs that decided
 something follow the table. ECO rows are layouts of the late change on a
 routed database; their cells are those that the patch added, and the
@@ -270,6 +270,17 @@ utilization and hold buffers stay those of the database under them.
      - 
      - 
      - 5,580 and 2 last fixes
+   * - 32
+     - e079429
+     - GDS, record run; run 27's repair stage and the hold stage
+     - +3.0 extracted
+     - 0
+     - +7.0 extracted
+     - 15,622 over the reserve
+     - 0
+     - 110,300
+     - 68.5%
+     - 5,580 and 1 for sign-off
    * - 28
      - working tree after 0b123a7
      - GDS (dropped)
@@ -424,6 +435,17 @@ utilization and hold buffers stay those of the database under them.
      - +1,309 cells
      - 
      - 
+   * - ECO 12
+     - b7060ab
+     - late change on run 32, GDS, record run; frozen placement and tree
+     - +9.0 extracted
+     - 0
+     - +5.1 extracted
+     - 
+     - 0
+     - +1,309 cells
+     - 
+     - 
 
 Records
 -------
@@ -455,8 +477,8 @@ Records
   1.1 goes, the macro clock pins' shares of edges and enables, and the hold
   buffers by endpoint class.
 * ``runs/release12_power.rst``: release 1.2, the macro clock gates, runs 18
-  to 31 for the hold buffers, the tree, the thresholds and the hold margin,
-  the reset bypass, and ECO attempts 8 to 11.
+  to 32 for the hold buffers, the tree, the thresholds and the hold margin,
+  the reset bypass, and ECO attempts 8 to 12.
 * ``runs/release/``: the console output of the release runs of both
   configurations, for release 1.0 at its top and for release 1.1 in
   ``runs/release/1.1/`` with the closing lines of its ``make signoff`` run.

@@ -1,4 +1,4 @@
-Release 1.2: macro clock gates, hold buffers and thresholds (runs 18 to 31)
+Release 1.2: macro clock gates, hold buffers and thresholds (runs 18 to 32)
 ===========================================================================
 
 The power recovery of release 1.2, set against run 17 (Lepus-LAP Runs, release 1.2: where the
@@ -6,7 +6,8 @@ power goes). Slacks are the flow's own, extracted, at SS for setup and FF for ho
 window is the project's clock report at SS (first and last register about the clk registers'
 mean, against +-41.65 ps); hold buffers are counted by ``make hold-buffers`` on the final
 database. Runs 19 to 26 were built from working trees between commits b74607b and 0075082, each
-differing from the one before as its entry says; run 27 is the committed flow.
+differing from the one before as its entry says; run 27 is the flow of commit 0075082, and run 32
+adds the hold stage of commit e079429 to run 27's repair stage: it is the flow of release 1.2.
 
 Macro clock gates
 -----------------
@@ -131,6 +132,14 @@ Attempts
      - 5,580 and 2 last fixes
      - two buffers in front of APT macro data inputs (``apt[10]``, ``apt[2]``); the late
        change's patch then left 35 router violations (below)
+   * - 32
+     - run 27's repair stage and a last stage on the routed database (commit e079429) that
+       buffers each macro data input under 8 ps of hold and each register input under 4 ps
+     - +3.0 / +7.0
+     - -18.2 / +24.2
+     - 5,580 and 1 for sign-off
+     - one buffer in front of ``apt[10]``'s ``wd_in[7]``; sign-off read hold +5.6 ps and the
+       late change closed on it (ECO attempt 12, below)
    * - 28
      - run 27 with synthesis keeping the reset synchronizers apart and the three-pair AND-OR
        cells barred
@@ -203,6 +212,11 @@ hold buffers    5580   0.25         0.61          0.000       0.86
 logic           83935  4.29         11.90         0.057       16.25   
 ==============  =====  ===========  ============  ==========  ========
 
+Run 32, whose one change is the hold stage's buffer, splits the same way in the record run of
+its own (``signoff run signoff/lepus_lap.toml --record``, whole, on commit ef53aaa's files):
+226.21 mW, every part as above to the hundredth of a mW, with the buffer counted in the logic
+(83,936 cells against 83,935).
+
 Against run 17: the macro clock pins draw 79.18 mW instead of 130.06 mW, each pin now clocked in
 exactly the share of cycles in which its enable is high (0.523 for the APT pins, 0.731 for the
 LHT, 0.800 for the value-buffer reads, 0.388 for its writes, 0.807 for the checkpoint write and
@@ -251,6 +265,56 @@ wire (attempts 9 and 10). The cause was not found. The channels are not fuller t
 of them the two macro gates with their buffers, against 26.4 to 27.2% with two clock buffers on
 run 17. The macro gates stand in the channels' groups because the legalizer keeps every other
 cell out of a channel's region and the pins lie on its edge (Lepus-LAP Design Review, case 33).
-The best pair that closes is run 27 with ECO attempt 8: hold +0.7 ps on the closed design at
-sign-off, +4.8 ps on the late change. Finding why the patch fails there on the slightly changed
-databases is the next step.
+After these three attempts the best pair that closed was run 27 with ECO attempt 8: hold +0.7 ps
+on the closed design at sign-off, +4.8 ps on the late change.
+
+A fourth attempt: hold by sign-off's reading, away from the channel (run 32, ECO attempt 12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The attempts above raised the flow's hold everywhere, at the price of cells and wires near the
+APT 2-3 pin channel that the late change then could not route round. Sign-off's FF timing of run
+27 (the record run's slack check) shows that only one endpoint lies under the job's +2 ps: the
+next, ``lane[3].u_lane.e1_apt_tag[11]``, reads +5.6 ps. Set side by side with the flow's own
+extracted hold at FF on run 27's final database, sign-off reads 2.4 to 5.8 ps less at the
+macros' data inputs under 12 ps (``apt[10]`` ``wd_in[7]`` 5.1 against 0.7 ps, ``vb[1]``
+``raddr_in[4]`` 11.7 against 6.0, ``apt[9]`` ``wd_in[15]`` 11.1 against 7.1), up to 4.0 ps
+less at register inputs fed from ports (``lane[3]``'s ``e1_apt_tag[11]``, 9.6 against 5.6) and
+within about 1.6 ps at scan inputs, while at ``apt[2]``'s ``wd_in[39]``, which run 31 buffered at
+6.5 ps (9.4 ps in this reading), it reads 17.1 ps. The comparison was made by a session that
+reads run 27's final database and SPEF and lists every register and macro input under 12 ps,
+joined by name with sign-off's timing table; it is not committed. Both extractions use the platform's rules and give the net into
+``wd_in[7]`` 6.8 and 6.9 fF, so the difference lies in the delay calculation into the macros'
+pins, not in the wires; it was not traced further.
+
+So the new stage 12_hold (commit e079429) acts after the repair stage, on the routed database:
+a macro data input under 8 ps of extracted hold (2 ps above the largest difference seen) and a
+register input under the repair stage's floor of 4 ps get one BUFx2 in front of the pin, where
+setup has 25 ps of room; only the new buffers move in placement, and only their two nets are
+routed again. On run 27's repair stage (run 32) it buffered ``apt[10]``'s ``wd_in[7]`` alone
+(setup 84.6 ps there), with the buffer at (70.96, 44.28) um, away from the APT 2-3 channel;
+the router left no violation, and the flow reads setup +3.0 ps and hold +7.0 ps. Sign-off's
+slack check on run 32 reads setup +8.3 ps and hold +5.6 ps. The register floor stays at 4 ps,
+which leaves a weakness: a register input fed from a port at 4 to 6 ps in the flow could read
+under +2 ps at sign-off. On run 32 the lowest such input lies at 9.6 ps in the flow.
+
+ECO attempt 12 laid the late change out on run 32 by the unchanged scripts: the patch routed
+clean in its first call (attempt 8 needed two), 1,309 cells added, 7 removed and 51 resized
+(1.24% of 110,333); the repair took setup from -56.7 to +9.0 ps and hold from -19.6 to +5.1 ps,
+extracted, with no router or antenna violation. Its routed repair moved or removed 309 cells
+(45 on attempt 8), all listed in the frozen table, and sign-off's frozen check passes. Sign-off
+counts 2.10% of the placed cells changed (1,446 added, 8 removed and 894 resized, the repair's
+sizing included; 1.45% on attempt 8), under the specification's 3%, and reads setup +12.3 ps,
+hold +3.9 ps and 226.66 mW.
+
+The record runs of both databases renew runs/signoff.csv: a whole run of the closed design
+(``signoff run signoff/lepus_lap.toml --record``, SIGNOFF PASS, 29 checks passed), and for the
+late change ``--record --only size,frozen,routing,power,slack,constrained,exceptions`` and then
+``--only placement,frozen,goals`` (the goals check of that partial run fails for want of the
+bench's figures, which only a whole run measures; its bench rows stay those of ECO attempt 8,
+whose RTL and bench are the same). A whole run of the late change with both two jobs beside the
+closed design's ran the machine out of memory and was stopped; the release run makes it.
+
+What stays unexplained is why two buffers in the APT 2 area (run 31) or a wider hold margin
+(run 30) broke the late change's route: the patch's nets at the channel's mouth are at the
+router's limit (ECO attempt 8's first call left 55 violations there, all of them "more nets than
+tracks"), so a later change that adds cells in or near that channel may break it again.
