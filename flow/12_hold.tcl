@@ -8,8 +8,8 @@ keep_port_buffers
 # HOLD AT SIGN-OFF
 # The last edit of the routed database. Sign-off reads less hold than the flow's extraction at the
 # macros' data inputs: on run 27 it read +0.7 ps at apt[10]'s wd_in[7], which the flow timed at
-# +5.1 ps, and 2.7 to 5.8 ps less at the other macro inputs under 12 ps. A macro input under
-# macro_hold_floor, which holds the specification's 2 ps of the job above that difference, and a
+# +5.1 ps, and 2.4 to 5.8 ps less at the other macro inputs under 12 ps. A macro input under
+# macro_hold_floor, which keeps release 1.2's 2 ps of hold above that difference, and a
 # register input under the repair stage's routed_hold_floor, get one buffer in front of the pin
 # where setup has hold_fix_setup of room. The buffer stands beside the pin, and only its two nets
 # are routed again, so the rest of the routing stays as the repair stage left it.
