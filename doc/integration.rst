@@ -79,12 +79,13 @@ would give 142 mW, so the grid carries about twice the load that we
 expect.
 
 From release 1.2 the macro clock pins are gated, and sign-off counts
-226.2 mW on the closed design of run 27 and 226.6 mW on the late change (ECO attempt 8),
+226.2 mW on the closed design of run 32 and 226.7 mW on the late change (ECO attempt 12),
 against 279.5 and 279.9 mW in release 1.1: 85.6 mW of macro Liberty power
 (79.2 mW of it at the clock pins), the 90 mW of estimates and 50.6 mW of
 standard cells (Lepus-LAP Runs, release 1.2). The grid, the bumps and the
-drop limit are unchanged; the drop was not measured on these databases yet. At idle the macros draw their leakage alone, 4.25 mW, and the
-block 8.52 mW with the standard cells (``make idle-power``).
+drop limit are unchanged; sign-off's static drop on run 32 is 1.48% on VDD and 1.46% on VSS.
+At idle the macros draw their leakage alone, 4.25 mW, and the block 8.52 mW with the
+standard cells (``make idle-power``).
 
 The 3% belongs to the block alone. The block is flat, so no lower level
 shares it, and the chip's grid above the bumps is outside it. The parent
@@ -116,7 +117,7 @@ buffer in front of the gate's clock pin), which the tree builder balances at the
 targets of the Lepus-LAP Specification, section Clock tree targets. The figures below are the
 flow's own, with extracted parasitics, on the run 32 layout of release 1.2.
 
-.. table:: Clock pins inside the block, run 27, func mode (ps)
+.. table:: Clock pins inside the block, run 32, func mode (ps)
 
    ==================================================  ===========  ===========  ===========
    Figure                                              SS           TT           FF
@@ -360,13 +361,17 @@ Sign-off status
 Signed off
 ~~~~~~~~~~
 
-The release 1.2 work on main (run 27 and ECO attempt 8) is not signed off as a whole yet. In
-runs of single checks it passed sign-off's size, placement, slack, power and routing checks
-(setup +8.3 ps, hold +0.7 ps, 226.2 mW on the closed design; setup +6.3 ps, hold +4.8 ps,
-226.6 mW and 1.45% of cells changed on the late change, whose frozen check passed), and the
-closed design its structure, crossings and equivalence checks. Its hold at sign-off misses
-release 1.2's +2 ps; the README says what stands before the release. The views in ``views/``
-are this work's; the release 1.1 figures below stay those of its views at commit 6ff752b.
+Release 1.2 is one ``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of commit
+d31f2b9 (runs/release/1.2/). The closed layout is run 32 of the Lepus-LAP Runs: its release run
+ended SIGNOFF PASS, 30 checks passed, with setup +8.3 ps and hold +5.6 ps in both modes at SS,
+TT and FF, static drop 1.48% on VDD and 1.46% on VSS, and 37.9 ps of clock slew at TT. The flow
+reads +3.0 ps of setup at SS and +7.0 ps of hold at FF on it, with extracted parasitics, and the
+project's clock check passes (``make check-layout``). The late change's layout, ECO attempt 12,
+ended SIGNOFF PASS in its release run, 31 checks passed, with setup +12.3 ps and hold +3.9 ps,
+static drop 1.48% on VDD and 1.46% on VSS, and 38.5 ps of clock slew at TT. It changed 2.10% of the placed cells, and sign-off's frozen check proves that every
+other cell, the macros among them, and the clock tree stand as in run 32. The views in
+``views/`` and ``views/eco/`` are release 1.2's; the release 1.1 figures below are those of its
+views at commit 6ff752b.
 
 Release 1.1 is one ``make signoff SIGNOFF_FLAGS=--release`` run from a clean checkout of commit
 6ff752b (runs/release/1.1/). The closed layout is run 17 of the Lepus-LAP Runs: its release run

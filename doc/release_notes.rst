@@ -1,13 +1,16 @@
 Lepus-LAP Release Notes
 =======================
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is power recovery. It is on main and not declared yet: it keeps the two databases,
-the closed design and the late change laid out on it, rebuilt from a new RTL with a clock gate
-on each macro clock pin, as run 27 and ECO attempt 8. No release run has been made on them; the
-README gives their figures and what stands before the release.
+Release 1.2 is power recovery, declared at commit d31f2b9. It holds the two databases, the closed
+design and the late change laid out on it, rebuilt from a new RTL with a clock gate on each
+macro clock pin: run 32 and ECO attempt 12 of the Lepus-LAP Runs. A clean checkout built both
+at b406aa2 and, fast-forwarded to d31f2b9 (views, frozen table, records and documents), ran
+``make signoff SIGNOFF_FLAGS=--release``, which exited 0: both release runs ended SIGNOFF PASS
+and every own check passed. Its console output is in
+``runs/release/1.2/``, and the README gives the figures of both databases.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -21,7 +24,7 @@ Changes since 1.1
   bank, the registered response). No gate takes a registered copy of a port valid. This is the
   only RTL change; the locked testbench passes on it, with coverage and mutants at their bars.
 * **Power.** Sign-off's power on the sustained workload at TT is 226.2 mW on the closed
-  design and 226.6 mW on the late change, against 279.5 and 279.9 mW, under the new goal of
+  design and 226.7 mW on the late change, against 279.5 and 279.9 mW, under the new goal of
   255 mW. The macros' idle power is 4.25 mW (62.4 mW in 1.1), their leakage alone, and the
   block's idle power with the macros' Liberty power is 8.52 mW; ``make idle-power`` now reports
   both and holds the macros' idle power under 5 mW.
@@ -30,26 +33,33 @@ Changes since 1.1
   leaves hold 32 sinks at most. The registers lie -18.2 to +24.2 ps about their mean at SS (17.5
   ps inside the window; 1.1 had 1 ps), the worst clock pin reads 59.8, 48.8 and 44.4 ps at SS,
   TT and FF, and the insertion is 397.2 ps at SS.
-* **Hold buffers.** 5,580 against 8,459 in run 17 (8,478 by 1.1's count): hold repair takes the
-  kit's delay cells, one of the needed delay in place of a chain; the scan chains keep the flops
-  of each leaf gate together, so that a scan input is clocked with the output that feeds it; and
-  the hold margins are 10 ps at the tree stage and 6 ps on global routes, where 15 ps padded
-  3,561 more ends on run 19.
+* **Hold buffers.** 5,580 against 8,459 in run 17 (8,478 by 1.1's count), and one more for
+  sign-off (below): hold repair takes the kit's delay cells, one of the needed delay in place of
+  a chain; the scan chains keep the flops of each leaf gate together, so that a scan input is
+  clocked with the output that feeds it; and the hold margins are 10 ps at the tree stage and
+  6 ps on global routes, where 15 ps padded 3,561 more ends on run 19.
 * **Thresholds.** The repair stage swaps SLVT cells to LVT where their paths keep 3 ps of setup,
-  clock cells excepted: 12,363 of 15,815 on run 27, leaving 3.1% SLVT cells (14.2% in 1.1).
-* **Margins.** The routed repair aims at 3 ps of setup, and the last fixes act on hold under
-  4 ps, since sign-off read 4.6 ps more setup and 1.3 ps less hold than the flow on run 18.
-  Sign-off reads +8.3 ps of setup and +0.7 ps of hold on run 27 and +6.3 and +4.8 ps on ECO
-  attempt 8.
+  clock cells excepted: 12,363 of 15,815, leaving 3.1% SLVT cells (14.2% in 1.1).
+* **Margins and the hold stage.** The routed repair aims at 3 ps of setup, and its last fixes act
+  on hold under 4 ps. Sign-off reads less hold than the flow at the macros' data inputs (2.4 to
+  5.8 ps on run 27, where it read +0.7 ps at ``apt[10]``'s ``wd_in[7]``), so a new last stage
+  on the routed database, ``flow/12_hold.tcl``, puts one buffer in front of each macro data
+  input under 8 ps of hold and each register input under 4 ps, moving no other cell and routing
+  only the buffer's nets. On run 32 it buffered that one input, away from the APT 2-3 pin
+  channel, and sign-off reads setup +8.3 ps and hold +5.6 ps on the closed design, +12.3 and
+  +3.9 ps on the late change (release 1.2's +5 and +2 ps). Three earlier attempts that raised
+  the flow's hold more widely met it on the closed design but broke the late change's route at
+  that channel (Lepus-LAP Runs, release 1.2). The finish stage is now stage 13.
 * **Reset bypass.** Synthesis mapped the core reset's test-mode bypass into an OA222 with a
   consensus term, through which the reset pin reached the registers behind the synchronizer,
   and sign-off's reset crossing check failed. The repair stage takes that pair off (an OA22 of
   the other two pairs in its place); the proof of the final netlist passes.
 * **Outline.** The floorplan takes the frozen core of release 1.0 instead of recomputing it from
   the netlist's area, which grew with the gates.
-* **Late change.** Laid out again on run 27 (ECO attempt 8) by the same scripts; the patch
-  stage calls the detailed router again while violations are left. Its frozen table is
-  generated again from the new layout.
+* **Late change.** Laid out again on run 32 (ECO attempt 12) by the same scripts; the patch
+  stage calls the detailed router again while violations are left (on run 32 the first call
+  closed). 1.24% of the placed cells changed by the patch; its routed repair moved or removed
+  309 cells, all in the frozen table, which is generated again from the new layout.
 * **Views and documents.** Views of both databases rebuilt; ``make view-figures`` and the
   Integration notes follow them. ``make power-split``, ``make hold-buffers`` and
   ``make macro-gates`` report the power split, the hold buffers by endpoint class and the
@@ -58,21 +68,18 @@ Changes since 1.1
 What stays listed
 ~~~~~~~~~~~~~~~~~
 
-* The closed design's hold at sign-off is +0.7 ps on run 27, against release 1.2's +2 ps, at an
-  APT macro's data input that the flow timed at +5.1 ps. A routed hold margin of 9 ps took it
-  to +6.0 ps (runs 29 and 30), and buffers in front of the two APT macro inputs under 7 ps met
-  it too (run 31), but the late change failed on both (ECO attempts 9 to 11) at the APT 2-3 pin
-  channel, for a cause not yet found. After three attempts the flow keeps the 5 ps margin, and
-  the target stays listed with its best figure.
-* No release run has been made on run 27 and ECO attempt 8. A whole sign-off run of the closed
-  design passed 29 checks (drop 1.48%, clock slew 37.9 ps at TT, port skew 23.4 ps, DRC and LVS
-  clean) and failed ``record`` on one count left from release 1.1 (4,182 excepted endpoints
-  against 4,178 recorded); the late change's whole run was not made.
+* The late change's nets at the mouth of the APT 2-3 pin channel are at the router's limit: on
+  runs 30 and 31 small changes near it broke the late change's route, for a cause not found. A
+  later change that adds cells in or near that channel may break it again.
+* The hold stage's register floor (4 ps) assumes sign-off's reading within 2 ps of the flow's;
+  at register inputs fed from ports it was up to 4.0 ps lower on run 27. None lies under 9.6 ps
+  in the flow on run 27's final database, which run 32 changes only at ``apt[10]``'s
+  ``wd_in[7]``.
 * The locked bench runs a single access after idle cycles on pipe 0 only; mutant 95 (an APT
   macro's enable held high) survives it and changes only power.
 * The reset bypass is mended on the routed database by a pattern of the repair stage.
 * The earlier items of 1.1 stand but the register window, which now has 17.5 ps of room at SS,
-  and the late change's setup, which reads +6.3 ps.
+  and the late change's setup.
 
 Release 1.1
 -----------

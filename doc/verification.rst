@@ -213,9 +213,11 @@ The bars are 85% and 70%. Only the first row counts at a release.
 
 Release 1.2 adds the macro clock gates to the RTL and keeps this testbench as it
 stands (it is locked for the job). The mutant set follows the design, so its
-numbers changed. On the release 1.2 RTL the sign-off bench catches 29 of 30
-(96.7%) and 19 of 20 control mutants (95%), with lines and branches at 100%.
-Two survive:
+numbers changed. On the release 1.2 RTL the sign-off bench alone, as a release
+run counts, catches 27 of 30 (90%; survivors 14, 21 and 31, release 1.1's 13, 20
+and 30 under new numbers), and with the white-box bench 29 of 30 (96.7%); it
+catches 19 of 20 control mutants (95%) in both, with lines and branches at 100%
+(release run of commit d31f2b9 and record run of run 32). Two survive both:
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +241,9 @@ raise the macros' idle power by one clock pin (about 3.2 mW, over the 5 mW
 target of ``make idle-power``), but that check was not run on the mutant, and
 the locked bench cannot take a new test; it stays listed in the README.
 
-No port can see mutants 13 and 30, for the reason given under Root clock
-gates: the lane clock runs on, and every lane register reloads its own
-value. Only the white-box bench catches them.
+No port can see mutants 13 and 30 (14 and 31 on the release 1.2 RTL), for the
+reason given under Root clock gates: the lane clock runs on, and every lane
+register reloads its own value. Only the white-box bench catches them.
 
 Mutant 20 removes the reset of ``oldest``, the slot of the oldest entry,
 in the queue of APT bank 7. The valid bits keep their reset. The mutant

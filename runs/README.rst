@@ -272,7 +272,7 @@ utilization and hold buffers stay those of the database under them.
      - 5,580 and 2 last fixes
    * - 32
      - e079429
-     - GDS, record run; run 27's repair stage and the hold stage
+     - GDS, record and release runs; run 27's repair stage and the hold stage
      - +3.0 extracted
      - 0
      - +7.0 extracted
@@ -437,7 +437,7 @@ utilization and hold buffers stay those of the database under them.
      - 
    * - ECO 12
      - b7060ab
-     - late change on run 32, GDS, record run; frozen placement and tree
+     - late change on run 32, GDS, record and release runs; frozen placement and tree
      - +9.0 extracted
      - 0
      - +5.1 extracted
@@ -480,5 +480,6 @@ Records
   to 32 for the hold buffers, the tree, the thresholds and the hold margin,
   the reset bypass, and ECO attempts 8 to 12.
 * ``runs/release/``: the console output of the release runs of both
-  configurations, for release 1.0 at its top and for release 1.1 in
-  ``runs/release/1.1/`` with the closing lines of its ``make signoff`` run.
+  configurations, for release 1.0 at its top and for releases 1.1 and 1.2 in
+  ``runs/release/1.1/`` and ``runs/release/1.2/``, each with the closing lines
+  of its ``make signoff`` run.

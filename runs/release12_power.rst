@@ -295,7 +295,8 @@ routed again. On run 27's repair stage (run 32) it buffered ``apt[10]``'s ``wd_i
 the router left no violation, and the flow reads setup +3.0 ps and hold +7.0 ps. Sign-off's
 slack check on run 32 reads setup +8.3 ps and hold +5.6 ps. The register floor stays at 4 ps,
 which leaves a weakness: a register input fed from a port at 4 to 6 ps in the flow could read
-under +2 ps at sign-off. On run 32 the lowest such input lies at 9.6 ps in the flow.
+under +2 ps at sign-off. On run 27's final database, which run 32 changes only at ``apt[10]``'s
+``wd_in[7]``, the lowest such input lies at 9.6 ps in the flow.
 
 ECO attempt 12 laid the late change out on run 32 by the unchanged scripts: the patch routed
 clean in its first call (attempt 8 needed two), 1,309 cells added, 7 removed and 51 resized
@@ -311,8 +312,9 @@ The record runs of both databases renew runs/signoff.csv: a whole run of the clo
 late change ``--record --only size,frozen,routing,power,slack,constrained,exceptions`` and then
 ``--only placement,frozen,goals`` (the goals check of that partial run fails for want of the
 bench's figures, which only a whole run measures; its bench rows stay those of ECO attempt 8,
-whose RTL and bench are the same). A whole run of the late change with both two jobs beside the
-closed design's ran the machine out of memory and was stopped; the release run makes it.
+whose RTL and bench are the same). A whole record run of the late change beside the closed
+design's was stopped ten minutes in, when the machine had 2 GB of memory left; the release run
+makes the whole run.
 
 What stays unexplained is why two buffers in the APT 2 area (run 31) or a wider hold margin
 (run 30) broke the late change's route: the patch's nets at the channel's mouth are at the
