@@ -422,8 +422,11 @@ Not checked
   the cells' pins without extracting devices, with the macros as black
   boxes.
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0 only, and
-  the ``scan_out`` ports were not compared. Shift was simulated through
-  every chain of the run 5 netlist without delays, at TT, and passed.
+  the ``scan_out`` ports were not compared. ``make signoff`` traces every
+  chain of each layout's final netlist from ``scan_in`` through its listed
+  flops to ``scan_out``, and simulates that netlist without delays shifting
+  random bits for twice the longest chain plus 16 cycles, comparing every
+  bit at ``scan_out``.
   Capture in ``test_mode`` is not timed.
 * Crossings were not searched in shift mode, and the shift-mode entry for
   ``rst_n`` stands on its written reason. Of the RTL proof, 38 of 51,736

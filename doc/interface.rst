@@ -41,7 +41,9 @@ Clocks and resets
 Each reset passes a two-stage synchronizer in its own clock domain and then
 acts synchronously. The registers of a domain take their reset values at
 every rising edge of its clock from the third at which the reset pin is
-sampled low up to and including the second at which it is sampled high.
+sampled low up to and including the second at which it is sampled high,
+except the core's copies of CTRL and THRESHOLD, which follow the AXI
+registers at every ``clk`` edge, in reset too.
 The minimum assertion is 4 cycles of its own clock, so that the reset acts
 at four edges with the clock gates forced open: two edges clear every
 register and the two-stage synchronizers of the clock gates' enables, and
@@ -174,6 +176,8 @@ Load/store unit (south edge)
      - 4 x 40
      - Its PC [41:2].
 
+Port q of a vector uses bits [Wq+W-1:Wq], W being its width per port.
+
 Budgets: probe request 375 ps out, probe data 375 ps in, AGU 330 ps in,
 hit and data 375 ps out, training 375 ps in.
 
@@ -208,7 +212,9 @@ A 32-bit AXI4-Lite slave on ``axi_clk`` with a 12-bit address: the five
 channels ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*`` and
 ``s_axi_r*``, without protection signals. Budget 750 ps each way.
 
-Every ready and valid output comes from a register.
+Every ready and valid output comes from a register. The ready outputs are
+low in the first cycle after the AXI reset and follow these rules from the
+next edge.
 
 * ``s_axi_awready`` is high while no write address is held and no write
   response is pending. ``s_axi_wready`` is high while no write data is held
@@ -310,6 +316,8 @@ Registers
      - 0
      - in-flight records cleared by flushes
 
+Bits outside the fields read 0 and are ignored on write.
+
 CTRL and THRESHOLD live in the AXI domain. The core domain uses registered
 copies, updated at every ``clk`` edge, so a write performed at an AXI edge
 takes effect in the core from the next ``clk`` edge on. A cleared predict
@@ -344,8 +352,9 @@ Each case below gives the outcome. Where none is given, the order is free.
        BANK_DROPS.
    * - A lookup and a queued update on one bank
      - The lookup wins unless the queue is full or its oldest entry has
-       waited 8 cycles. Then the update wins and every lookup of the bank in
-       that cycle is dropped and counted.
+       waited 8 cycles. Then the update wins. A forced write drops every
+       lookup of the bank, and a forced read is shared by the lookups of its
+       row and drops the others. Each drop is counted.
    * - Two updates to one row
      - If the tags match they merge, each taking its delta from the address
        before it. With another tag the later update is dropped.

@@ -71,8 +71,11 @@ Parameters
      - 4 (2 to 4)
      - Prediction lanes, shared by the four allocation ports
 
-Throughput with four lanes is four lookups, two probes and four AGU checks
-per cycle, sustained. Fewer lanes scale the lookups.
+Throughput with four lanes is four lookups and four AGU checks per cycle,
+sustained, and two probes per cycle while two lanes a cycle hold confident
+predictions, on loads that meet no bank conflict. A conflict drops a lookup
+or an update instead of stalling (section Bank arbitration). Fewer lanes
+scale the lookups.
 
 Pipeline
 --------
@@ -115,8 +118,9 @@ Lane selection
 With ``LANES = 4`` allocation port p uses lane p. With fewer lanes a
 rotating pointer over the four ports picks the first ``LANES`` valid ports
 from the pointer upwards, wrapping, and gives the k-th picked port to lane
-k. After a cycle in which a port was picked, the pointer moves to the port
-after the last one picked. The pointer starts at 0.
+k. After every cycle with a valid allocation, the pointer moves to the port
+after the last one picked, also when the walk, a flush restore or a cleared
+predict enable gives the picked ports no lane. The pointer starts at 0.
 
 A valid allocation gets no lane, and is counted in LANE_DROPS, when it is
 not picked, while the invalidate walk runs, or in the two cycles of a
@@ -303,9 +307,9 @@ Training runs in three stages. In training cycle 0 the load is at its port.
 At T1 (the next edge) it is registered. In the cycle after T1 the record of
 its LQ index is read. A training whose record is not valid, or that arrives
 while the walk runs, is dropped whole and counted once in TRAIN_DROPS at
-T2. Otherwise, at T2, the stage holds the LHT bank, row and tag
-(rehashed from ``train_pc`` and the record's context), the APT tag, and the
-record's APT valid, bank and row. In the cycle after T2 the update enters
+T2, also when a flush kills its LQ index at that edge. Otherwise, at T2, the
+stage holds the LHT bank, row and tag (rehashed from ``train_pc`` and the
+record's context), the APT tag, and the record's APT valid, bank and row. In the cycle after T2 the update enters
 the LHT bank's queue, and, if APT valid, the APT bank's queue. The queues
 show it from T3.
 
@@ -384,8 +388,10 @@ A flush in cycle c:
   and queue entry that would hold, after that edge, an LQ index in the
   circular range from ``flush_lqid`` up to, not including, the allocation
   tail. A queue entry counts by its youngest merged LQ index. A killed lane
-  writes no probe request at that edge and counts nothing. An APT write it
-  makes at that edge goes to a record that the same kill clears.
+  writes no probe request at that edge and counts nothing. It still takes
+  part in that edge's bank and probe arbitration, and a grant that it takes
+  moves the pointer. An APT write it makes at that edge goes to a record
+  that the same kill clears.
 
 The allocation tail is the LQ index after the last valid allocation. After
 the allocations of cycle c it gives the end of the flush range, and at
@@ -407,7 +413,8 @@ The walk writes an invalid entry (all zeros) into every row of every LHT
 and APT bank, one row of all 24 banks per cycle, in 256 cycles. The walk is
 active in the cycles after its first edge up to the edge that writes row
 255. At its first edge it empties the lanes, the queues, the training
-stages and the in-flight records, and clears every value-buffer row.
+stages and the in-flight records, and clears every value-buffer row. No
+probe request and no in-flight record is written at that edge.
 Counters still count what was decided in the cycle before that edge, and an
 allocation of that cycle took a lane and writes its record, valid, at its
 E2 after that edge.
@@ -419,9 +426,11 @@ update that would enter a queue is dropped. Both count in TRAIN_DROPS.
 The core reset starts a walk: the walk is active during the reset, and
 rows 0 to 255 are written at the 256 edges after the reset ends. An AXI
 request starts one from the core's idle state at the first edge at which
-the core sees the request high and its acknowledge low. At the edge that
-writes row 255 the walk ends, and the acknowledge is set if the request
-is high. The acknowledge is cleared at the first edge at which the core
+the core sees the request high and its acknowledge low. The core sees the
+request from the first ``clk`` edge after the AXI edge that writes it, and
+the AXI domain sees the acknowledge at its first edge after the ``clk``
+edge that sets it. At the edge that writes row 255 the walk ends, and the
+acknowledge is set if the request is high. The acknowledge is cleared at the first edge at which the core
 sees the request low.
 
 Counters

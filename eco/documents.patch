@@ -1,6 +1,6 @@
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -224,15 +224,22 @@
+@@ -229,15 +229,22 @@
  * row, tag, the youngest LQ index merged into it;
  * a state: waiting for a read, reading (its row was sampled at the last
    edge and the macro output is valid now), or holding its new word;
@@ -29,7 +29,7 @@
  
  Entry into a queue
  ~~~~~~~~~~~~~~~~~~
-@@ -243,9 +250,9 @@
+@@ -248,9 +255,9 @@
  cycle:
  
  1. An entry has the same row and tag and is not written at this edge: the
@@ -42,7 +42,7 @@
  2. An entry has the same row with another tag: the update is dropped.
  3. Otherwise a new entry is made, waiting for its read, if fewer than two
     entries remain after this edge's write. Else the update is dropped.
-@@ -265,19 +272,30 @@
+@@ -270,19 +277,30 @@
    = a, confidence = W.confidence + 1, saturating at 7.
  * Otherwise: valid, tag t, deltas 0, address a, confidence 0.
  
@@ -80,7 +80,7 @@
  ----------------------------
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -252,7 +252,8 @@
+@@ -258,7 +258,8 @@
       - THRESHOLD
       - RW
       - 0x0203
@@ -90,7 +90,7 @@
     * - 0x008
       - INVALIDATE
       - RW
-@@ -349,6 +350,14 @@
+@@ -358,6 +359,14 @@
     * - Two updates to one row
       - If the tags match they merge, each taking its delta from the address
         before it. With another tag the later update is dropped.
